@@ -3,7 +3,7 @@
 # Sign-off configuration of the bitmap warp engine
 # ==============================================================================
 
-include  = "signoff/bwe.limits.toml"
+include  = ["signoff/bwe.limits.toml", "signoff/bwe.crossings.toml"]
 design   = "design.json"
 patience = 4
 
