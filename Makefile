@@ -19,7 +19,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_TCL       := flow/setup.tcl
 FUNC_SDC       := constraints/bwe_func.sdc
 
-.PHONY: all cases synth floorplan gp place report early check-floorplan \
+.PHONY: all cases synth floorplan gp scan place report cts grt route final gds signoff early check-floorplan \
         check-floorplan-bad picture ci clean FORCE
 
 all: place report
@@ -39,8 +39,15 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl $(FUNC_SDC)
 GP_INPUTS        = $(BUILD_DIR)/2_floorplan.odb $(FLOW_TCL) flow/place.tcl $(FUNC_SDC)
-PLACE_INPUTS     = $(BUILD_DIR)/3_1_place_gp.odb $(FLOW_TCL) flow/place.tcl $(FUNC_SDC)
+SCAN_INPUTS      = $(BUILD_DIR)/3_1_place_gp.odb $(FLOW_TCL) flow/scan.tcl
+PLACE_INPUTS     = $(BUILD_DIR)/3_2_scan.odb $(FLOW_TCL) flow/place.tcl $(FUNC_SDC)
 REPORT_INPUTS    = $(BUILD_DIR)/3_place.odb $(FLOW_TCL) flow/report.tcl $(FUNC_SDC)
+TREE_INPUTS      = $(BUILD_DIR)/3_place.odb $(FLOW_TCL) flow/cts.tcl $(FUNC_SDC)
+BALANCE_INPUTS   = $(BUILD_DIR)/4_1_tree.odb $(FLOW_TCL) flow/balance.tcl $(FUNC_SDC)
+REPAIR_INPUTS    = $(BUILD_DIR)/4_2_balance.odb $(FLOW_TCL) flow/repair.tcl $(FUNC_SDC)
+GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(FUNC_SDC)
+DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl
+FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/final.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -48,10 +55,24 @@ $(BUILD_DIR)/floorplan.sha: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(BUILD_DIR)/gp.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(GP_INPUTS))
-$(BUILD_DIR)/place.sha: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+$(BUILD_DIR)/scan.sha: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+	$(call stamp,$(SCAN_INPUTS))
+$(BUILD_DIR)/place.sha: $(BUILD_DIR)/3_2_scan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(BUILD_DIR)/report.sha: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$(REPORT_INPUTS))
+$(BUILD_DIR)/tree.sha: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$(TREE_INPUTS))
+$(BUILD_DIR)/balance.sha: $(BUILD_DIR)/4_1_tree.odb FORCE
+	$(call stamp,$(BALANCE_INPUTS))
+$(BUILD_DIR)/repair.sha: $(BUILD_DIR)/4_2_balance.odb FORCE
+	$(call stamp,$(REPAIR_INPUTS))
+$(BUILD_DIR)/grt.sha: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS))
+$(BUILD_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$(DRT_INPUTS))
+$(BUILD_DIR)/final.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -67,8 +88,14 @@ cases:
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 gp: $(BUILD_DIR)/3_1_place_gp.odb
+scan: $(BUILD_DIR)/3_2_scan.odb
 place: $(BUILD_DIR)/3_place.odb
 report: $(BUILD_DIR)/reports/timing.txt
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # Each tool writes its own log, and the tail is shown when it fails.
 define run_logged
@@ -88,8 +115,53 @@ $(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/gp.sha
 	$(call run_logged,$(BUILD_DIR)/place_gp.log,env PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 	@grep -E "GPL-10(02|04|14)" $(BUILD_DIR)/place_gp.log || true
 
+$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/scan.sha
+	$(call run_logged,$(BUILD_DIR)/scan.log,$(OPENROAD) flow/scan.tcl)
+	@cat $(BUILD_DIR)/reports/scan.txt
+
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.sha
 	$(call run_logged,$(BUILD_DIR)/place.log,env PLACE_STEP=detail $(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/tree.sha
+	$(call run_logged,$(BUILD_DIR)/cts.log,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/4_2_balance.odb: $(BUILD_DIR)/balance.sha
+	$(call run_logged,$(BUILD_DIR)/balance.log,$(OPENROAD) flow/balance.tcl)
+	@tail -1 $(BUILD_DIR)/reports/clock_branches.txt
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/repair.sha
+	$(call run_logged,$(BUILD_DIR)/repair.log,$(OPENROAD) flow/repair.tcl)
+	@cat $(BUILD_DIR)/reports/cts.txt
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.sha
+	$(call run_logged,$(BUILD_DIR)/grt.log,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+	@cat $(BUILD_DIR)/reports/grt.txt
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.sha
+	$(call run_logged,$(BUILD_DIR)/drt.log,env ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/final.sha
+	$(call run_logged,$(BUILD_DIR)/final.log,$(OPENROAD) flow/final.tcl)
+	@cat $(BUILD_DIR)/reports/final.txt
+
+# The technology file finds its LEFs relative to the DEF, so it is written
+# beside it. The kit ships no layout for the SRAM macros, which stay empty.
+ORFS_UTIL := $(PLATFORM_DIR)/../../util
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(KLAYOUT_PYTHON) $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEF) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt
+	$(call run_logged,$(BUILD_DIR)/gds.log,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=bwe \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(ORFS_UTIL)/def2stream.py)
+	@grep -E "ERROR|Error" $(BUILD_DIR)/gds.log && exit 1 || true
 
 $(BUILD_DIR)/reports/timing.txt: $(BUILD_DIR)/report.sha
 	$(call run_logged,$(BUILD_DIR)/report.log,$(OPENROAD) flow/report.tcl)
@@ -140,7 +212,8 @@ check-floorplan-bad: $(PLACED_DB)
 	@echo "check-floorplan-bad: the bad database was rejected"
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) four-state four-state-bad
 	$(MAKE) gp
 	$(SIGNOFF) --early $(BUILD_DIR)/3_1_place_gp.odb
 	$(MAKE) check-floorplan PLACED_DB=$(BUILD_DIR)/3_1_place_gp.odb
@@ -216,3 +289,26 @@ picture: $(PICTURE_DB)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage to GDS and the views are built first. The own scripts and the
+# sign-off command then all run, and the target fails if any of them failed.
+OWN_CHECKS    := scan-shift four-state utilization vt-share clock-tree bus-plan
+SIGNOFF_FLAGS ?=
+
+signoff: gds views
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Own checks and views
+# ------------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))

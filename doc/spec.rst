@@ -590,6 +590,13 @@ fabric ends the AHB transfer when the synchronized acknowledge rises, with
 OKAY or ERROR from the ok bit. It then drops the request and starts the
 next handshake only after the synchronized acknowledge has fallen.
 
+The ok bits have no reset. A core reset clears the acknowledge at once,
+while the fabric can still see it high through its synchronizer for two
+``fabric_clk`` cycles, so an ok bit cleared by the same reset could change
+under the fabric's sample. Each ok bit is written only at a request edge,
+two ``fabric_clk`` cycles before its acknowledge is seen, and holds through
+a core reset.
+
 The crossings are listed below.
 
 ===============================  ===========  ========================================================

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     }
   }
   set tie [odb::dbInst_create $block $tie_master scan_tie_$swapped]
-  set tie_net [odb::dbNet_create $block scan_tie_$swapped]
+  set tie_net [odb::dbNet_create $block scan_low_$swapped]
   [$tie findITerm L] connect $tie_net
   [$flop findITerm SE] connect $tie_net
   [$flop findITerm SI] connect $tie_net

@@ -45,7 +45,7 @@ if {$step in {global all}} {
 
 if {$step in {detail all}} {
   if {$step eq "detail"} {
-    read_db $build/3_1_place_gp.odb
+    read_db $build/3_2_scan.odb
     setup_design
     read_constraints constraints/bwe_func.sdc
     unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -56,4 +56,5 @@ if {$step in {detail all}} {
   detailed_placement
   check_placement
   write_db $build/3_place.odb
+  write_verilog $build/3_place.v
 }
