@@ -12,10 +12,6 @@ setup_design
 # read with the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints constraints/bwe_func.sdc
-
-# The scan controls stay free, so that the shift paths from QN to SI get hold
-# repair too. Sign-off holds them by case analysis in each mode.
-unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -25,9 +21,21 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/repair_before.txt
 report_worst_slack -min -digits 1 >> $reports/repair_before.txt
 
+# Setup is repaired with the scan controls at 0, as in the func mode. With
+# scan_en free, its fan-out of 11,600 scan enables would be timed against a
+# core_clk period, which no mode does.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
+
+# Hold is repaired twice: in the func mode first, then with the scan
+# controls free, so that the shift paths from QN to SI are mended too. The
+# scan enables themselves are constant in every mode, so their paths are
+# left out of this session's repair.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -to [get_pins -hierarchical */SE]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
 check_placement

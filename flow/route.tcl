@@ -7,11 +7,6 @@ source flow/setup.tcl
 
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
 
-proc load_constraints {} {
-  set ::clock_tree_built 1
-  read_constraints constraints/bwe_func.sdc
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-}
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -22,7 +17,8 @@ proc load_constraints {} {
 if {$step in {global all}} {
   read_db $build/4_cts.odb
   setup_design
-  load_constraints
+  set ::clock_tree_built 1
+  read_constraints constraints/bwe_func.sdc
 
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
@@ -49,13 +45,13 @@ if {$step in {global all}} {
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Detailed routing runs on eight threads, fixed so that its result repeats.
+# Detailed routing runs on twelve threads, fixed so that its result repeats.
 if {$step in {detail all}} {
   if {$step eq "detail"} {
     read_db $build/5_1_grt.odb
     setup_design
   }
-  set_thread_count 8
+  set_thread_count 12
 
   detailed_route \
     -output_drc $reports/route_drc.rpt \
