@@ -148,6 +148,19 @@ adders, and because the look-ahead stages ahead of e0 (section 3.1) form the
 stride, span and part steps with one add per stage. Its flops include the
 row state array of 2,048 flops for 16 cells across.
 
+The synthesis of the frozen RTL (commit d23a7b2) has 75,200 cells, 11,708
+flops and 9,849.2 um2. The only RTL change between the two removed the
+reset of the handshake ok bits (section 11), and the count moved by 102
+cells.
+
+2.3 RTL Freeze
+--------------
+
+The RTL is frozen at commit d23a7b2, with ``LANES`` = 24 and the outline of
+section 16.1 (core 292.03 x 131.76 um, die 296.35 x 136.08 um). From then
+on an RTL change needs a reason from a report, a review or a failing test,
+and is recorded in ``runs/`` with that reason.
+
 3 Pipeline
 ==========
 
@@ -758,6 +771,27 @@ from the pin. In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by
 case analysis. The chains are stitched by the flow after placement, and
 ``scan_out`` is tied low in the RTL until then.
 
+``flow/scan.tcl`` stitches the chains after global placement. The flops of
+each domain are cut by height into stripes of equal count, one stripe for
+each chain, and each stripe is walked east and back west in bands of about
+2.7 um. Both ends of every chain therefore lie at the west edge, beside the
+scan pins. Each ``scan_in`` and ``scan_out`` port gets a buffer of its own.
+SDFH has only an inverted output, so every stage inverts and a chain of
+odd length returns the pattern inverted. The chains are listed below
+(``reports/scan.txt``).
+
+=========  ==============  ======
+Chains     Clock           Flops
+=========  ==============  ======
+0 to 5     ``core_clk``    1,874 each
+6 and 7    ``fabric_clk``  185 each
+=========  ==============  ======
+
+The 20 synchronizer flops are left out of the chains and keep SE and SI
+tied low. The flow writes the order of every chain to
+``reports/scan_chains.tsv``, which the scan shift simulation
+(``scripts/scan_shift.py``) reads.
+
 16 Floorplan and Clocking
 =========================
 
@@ -777,11 +811,10 @@ SDFH scan flop of the same drive with a tie cell on SE and SI. The two
 flops of ``bwe_rst_sync`` keep their asynchronous reset and are not
 swapped.
 
-The outline of commit 986143a is derived below from
-``reports/floorplan.txt``. These figures were measured at placement. The
-outline is not frozen yet and will be fixed at RTL freeze. The area of a
-clock tree and of hold repair is not included, because neither has been
-run.
+The outline is derived below from ``reports/floorplan.txt`` of commit
+986143a. It was fixed at RTL freeze, and ``flow/floorplan.tcl`` now sets
+it as constants. The area of the clock tree and of hold repair is not
+included in the 50%.
 
 ==================================================  =====================
 Item                                                Value
@@ -796,6 +829,15 @@ Height, 38,692.8 / 292.03 = 132.50, rounded         131.76 um (61 x 2.16)
 Core chosen, 292.0 x 131.76 um (2.22:1)             38,478.1 um2
 Die, core plus 2 x 2.16 um                          296.4 x 136.08 um
 ==================================================  =====================
+
+The frozen outline is listed below.
+
+=============  =========  ==========  ============
+Outline        Width      Height      Area
+=============  =========  ==========  ============
+Core           292.03 um  131.76 um   38,478.1 um2
+Die            296.35 um  136.08 um   40,327.6 um2
+=============  =========  ==========  ============
 
 Cells and macros take (11,178.1 + 8,168.3) / 38,478.1 = 50.3% of the
 core, and the macros alone 21.2%. The floorplan reports 50.7%, because it

@@ -53,10 +53,11 @@ if {$swapped == 0} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core holds the cells and macros at 50% utilization, as a 2.2:1 rectangle.
-# Its width is a multiple of 0.432 um (sites, M3 and M5 tracks) and its height
-# a multiple of 2.16 um (rows and M4 tracks), so macros flush with an edge keep
-# their pins on track.
+# The outline is frozen with the RTL. It was derived from the synthesized
+# area at 50% utilization, as a 2.2:1 rectangle whose width is a multiple of
+# 0.432 um (sites, M3 and M5 tracks) and whose height is a multiple of 2.16 um
+# (rows and M4 tracks), so that macros flush with an edge keep their pins on
+# track. The utilization that the netlist gives is still reported.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -68,9 +69,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area   [expr {($cell_area + $macro_area) / 0.50}]
-set core_width  [expr {0.432 * ceil(sqrt(2.2 * $core_area) / 0.432)}]
-set core_height [expr {2.16 * round($core_area / $core_width / 2.16)}]
+set core_width  [expr {676 * 0.432}]
+set core_height [expr {61 * 2.16}]
 set margin      2.16
 
 set die_width  [expr {$core_width + 2 * $margin}]

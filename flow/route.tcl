@@ -53,10 +53,9 @@ if {$step in {detail all}} {
   }
   set_thread_count 12
 
+  set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route \
     -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -verbose 1
 
   write_db $build/5_2_route.odb
