@@ -8,13 +8,29 @@ source flow/setup.tcl
 read_db $build/5_2_route.odb
 setup_design
 
+# The scan port buffers of flow/scan.tcl have brackets in their names, which
+# the SPEF reader takes for bus indices, so their parasitics were lost. They
+# get plain names before anything is written.
+set block [ord::get_db_block]
+foreach kind {scan_in_buffer scan_out_buffer} {
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set inst [$block findInst "$kind\[$chain\]"]
+    if {$inst eq "NULL"} {
+      error "final: no instance $kind\[$chain\]"
+    }
+    $inst rename "${kind}_$chain"
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Filler
 # ------------------------------------------------------------------------------
 
-# Plain fillers only. Decap cells placed after routing can break the spacing
-# to the wires around them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, in all three flavors, since a gap takes the implant of
+# its neighbours. Decap cells placed after routing can break the spacing to
+# the wires around them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
