@@ -19,7 +19,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_TCL       := flow/setup.tcl
 FUNC_SDC       := constraints/bwe_func.sdc
 
-.PHONY: all cases synth floorplan gp scan place report cts grt route final gds signoff early check-floorplan \
+.PHONY: all cases synth floorplan gp scan place report cts grt route final eco gds signoff early check-floorplan \
         check-floorplan-bad picture ci clean FORCE
 
 all: place report
@@ -48,6 +48,7 @@ REPAIR_INPUTS    = $(BUILD_DIR)/4_2_balance.odb $(FLOW_TCL) flow/repair.tcl $(FU
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl
 FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/final.tcl $(FUNC_SDC)
+ECO_INPUTS       = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(FLOW_TCL) flow/eco.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -73,6 +74,8 @@ $(BUILD_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS))
 $(BUILD_DIR)/final.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
+$(BUILD_DIR)/eco.sha: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -95,6 +98,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
+eco: $(BUILD_DIR)/7_eco.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # Each tool writes its own log, and the tail is shown when it fails.
@@ -140,9 +144,15 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.sha
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.sha
 	$(call run_logged,$(BUILD_DIR)/drt.log,env ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/final.sha
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/final.sha
 	$(call run_logged,$(BUILD_DIR)/final.log,$(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/reports/final.txt
+
+# The repair on the routed database is not part of the hand-off yet: its
+# detailed route rerouted the whole block and outgrew the machine's memory.
+$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v: $(BUILD_DIR)/eco.sha
+	$(call run_logged,$(BUILD_DIR)/eco.log,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/reports/eco_before.txt $(BUILD_DIR)/reports/eco.txt $(BUILD_DIR)/reports/eco_after.txt
 
 # The technology file finds its LEFs relative to the DEF, so it is written
 # beside it. The kit ships no layout for the SRAM macros, which stay empty.
@@ -239,6 +249,9 @@ proc box {out kind rect} {
 box $$out die [$$block getDieArea]
 foreach blockage [$$block getBlockages] { box $$out blockage [$$blockage getBBox] }
 foreach inst [$$block getInsts] {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} [[$$inst getMaster] getName]]} {
+    continue
+  }
   set kind [lindex [split [string map {\\ {}} [$$inst getName]] .] 0]
   regsub {\[.*} $$kind {} kind
   if {[[$$inst getMaster] isBlock]} { set kind macro }
@@ -296,7 +309,8 @@ clean:
 
 # Every stage to GDS and the views are built first. The own scripts and the
 # sign-off command then all run, and the target fails if any of them failed.
-OWN_CHECKS    := scan-shift four-state utilization vt-share clock-tree bus-plan
+OWN_CHECKS    := scan-shift scan-shift-bad four-state four-state-bad utilization vt-share clock-tree \
+                 bus-plan measure-bad views-check
 SIGNOFF_FLAGS ?=
 
 signoff: gds views

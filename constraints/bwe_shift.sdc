@@ -24,6 +24,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Scan mode bypasses the reset synchronizer, so the tester holds the core reset.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds the core reset inactive while the chains shift. Without it
+# the asynchronous clear of the reset synchronizer was timed for removal
+# against a tester edge that shift never gives.
+set_case_analysis 1 [get_ports core_rst_n]
 
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates
