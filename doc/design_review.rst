@@ -119,8 +119,10 @@ panel, reset and crossing rules.
      - The tree is built from the pin with LVT cells and balanced gated
        branches, gates are sized or cloned for equal depth, and a trunk is
        used only if a trial shows it helps.
-     - insertion delay and skew measured on the first clock tree (not run
-       yet, because the clock tree has not been built)
+     - ``make clock-tree`` on the routed database of run 003: insertion
+       delay 509.6 ps and skew 82.9 ps at SS, both over their limits and
+       listed in ``signoff/pending``. The tree trials of run 003 found no
+       trunk or setting that helps by more than 26 ps.
    * - D1
      - The row buffer cannot tell where a band ends. With 1,000 source
        rows and an identity mesh, the last scanline needs row 1,000, which

@@ -996,10 +996,30 @@ generator (+72.1 ps) and the ``band_ready`` output (+81.0 ps), as listed
 in ``reports/timing.txt``. The hold violations at FF are expected, because
 neither the clock tree nor hold repair has been run.
 
-Clock tree synthesis, hold repair, scan stitching, routing, extraction,
-sign-off timing with parasitics and static IR drop analysis have not been
-run. The slack above is therefore a placement estimate, not a sign-off
-figure.
+The frozen RTL was then taken through scan stitching, the clock trees,
+repair, routing and the whole sign-off (run 003, commit ba9cb57). Its
+figures are listed below, from ``signoff run signoff/bwe.toml`` and the
+own scripts on the routed database.
+
+=====================================  ========================================
+Figure                                 Run 003
+=====================================  ========================================
+Standard cells, no fill or taps        93,443 (18,019 of them hold buffers)
+Cell area                              12,439.4 um2
+Utilization, cells, taps and macros    54.0%
+LVT, RVT and SLVT cells                20.2%, 69.8% and 10.0%
+Global route                           no overflow, 22.6% of the resources
+Detailed route                         0 markers after 8 iterations
+Setup at SS                            -56.2 ps on 8 endpoints
+Hold at SS, TT and FF                  -4.8, -1.4 and -3.4 ps, at most 6 endpoints
+Power, sustained workload at TT        166.3 mW
+=====================================  ========================================
+
+The setup misses run from the column coordinates of the coordinate
+generator to the crossbar pairs (``u_coordgen.col`` to ``u_xbar.e5_pair``),
+whose wires reach 456 um (``reports/bus_plan.txt``). Hold repair inserted
+12,968 buffers in the func mode and 5,051 on the shift paths. The misses
+that remain are listed in ``signoff/pending``.
 
 16.6 Clock tree
 ---------------
@@ -1028,8 +1048,32 @@ are balanced against each other. ``fabric_clk`` has a small tree in the
 west strip.
 
 The delay estimates above were made for the first outline of 265 x 120 um,
-before synthesis. The tree has not been built yet, so insertion delay and
-skew have not been measured on this outline.
+before synthesis. On the frozen outline the tree is built in two steps. The
+tree builder makes LVT BUFx12 trees with the macro clock pins off, and its
+own latency padding is removed again. ``flow/balance.tcl`` then feeds every
+clock gate, every group of free registers and every macro through a chain
+of LVT BUFx4 that grows until the branch's mean register arrival meets the
+latest branch. ``scripts/clock_tree.tcl`` measured the routed tree of run
+003 at SS as listed below.
+
+==============================  ==============  ==========
+Figure                          Run 003         Limit
+==============================  ==============  ==========
+``core_clk`` sinks              11,290          none
+Macro clock pins                456 to 494 ps   none
+Insertion delay                 509.6 ps        350 ps
+Skew                            82.9 ps         80 ps
+``fabric_clk`` skew             140.3 ps        none
+==============================  ==============  ==========
+
+Insertion delay misses its limit by 160 ps. The gates' clock pins arrive at
+about 300 ps, since the tree builder takes the 98 gates on the ungated
+clock for macros and spreads them over 25 leaves with up to 120 ps of wire
+each, and three or four buffer levels below the largest gates (384 to
+1,024 registers) add about 150 ps. Trials with other clustering and buffer
+settings and with a trunk to eight taps gained at most 26 ps
+(``runs/003_first_full_pass.rst``). A gate split of the largest banks and
+an own root tree remain to be done.
 
 16.7 Power grid and IR drop
 ---------------------------

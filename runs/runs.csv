@@ -5,3 +5,7 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 002c,5b66bf9,24,700,placement,-130.8,-40979,-16.7,,,77915,10288,50.0,002_placement_timing.rst
 002d,5b66bf9,24,550,placement,-52.8,-8121,-16.5,,,77405,10258,49.9,002_placement_timing.rst
 002e,986143a,24,550,placement,+69.6,0,-16.5,,,83631,11186,50.3,002_placement_timing.rst
+003a,28d0e69,24,550,placement with scan chains,+26.2,0,-12.7,,,72228,10746.5,49.2,003_first_full_pass.rst
+003b,9c000c9,24,550,clock tree and repair,-69.9,-118.9,+12.5,,,,,,003_first_full_pass.rst
+003c,9c000c9,24,550,global route,-40.6,,-2.5,0,,,,,003_first_full_pass.rst
+003d,ba9cb57,24,550,detailed route and final (extracted),-56.2,-138.2,-3.4,0,0,93443,12439.4,54.0,003_first_full_pass.rst
