@@ -33,8 +33,9 @@ a failing test (doc/spec.rst, section 2.3).
 ## Targets and results
 
 The table below sets each target against its measured figure, from the run
-and commit named beside it. Run 003 is the first full pass to GDS; its
-sign-off run is recorded in `runs/signoff.csv`. **The block is not signed
+and commit named beside it. Run 003 is the first full pass to GDS, built
+from commit ba9cb57; its sign-off run, with the configuration and shift
+constraints of commit 9e1cb04, is recorded in `runs/signoff.csv`. **The block is not signed
 off**: the verdict of `signoff run signoff/bwe.toml` is SIGNOFF OPEN
 (25 checks pass; slack, clocks and electrical are open), with the misses
 listed in `signoff/pending`.
