@@ -334,6 +334,64 @@ def check_split(case, lanes):
                           f"boundary exist at LANES {lanes}")
 
 
+def case_split_first(lanes):
+    case = Case("split_first")
+    lines = 8
+    cell_lines = 2
+    chunks = chunk_count(lanes)
+    cell_chunks = model.ceil_divide(chunks, 16)
+    across = model.ceil_divide(chunks, cell_chunks)
+    width = cell_chunks * lanes
+
+    # u offset, slope at dy = 0 and slope step of cell column 0, by cell row.
+    # At 24 lanes the first chunks split at k = 1, 1, 2, 3, 3, 2, 0, 1.
+    first_column = [(392.3, 3.5, 0.0), (392.3, 8.0, 6.0), (1900.3, -20.0, 11.0),
+                    (392.3, 1.0, 3.0)]
+
+    cells = []
+    for cell_row, (offset_u, slope_u, step_u) in enumerate(first_column):
+        top = 3.25 + cell_row * cell_lines
+        for column in range(across):
+            if column == 0:
+                cells.append(model.make_cell(offset_u, slope_u, 0.0, step_u,
+                                             top, 0.0, 1.0, 0.0))
+            else:
+                cells.append(model.make_cell(column * width + 0.3, 1.0, -0.02, 0.0,
+                                             top, 0.0, 1.0, 0.0))
+    cells = tuple(cells)
+    cells, _, highest = place_mesh(lanes, lines, cell_chunks, cell_lines, cells, 0)
+    source_rows = highest + 2
+
+    # Noise in every row, so the part that completes beat 0 has ink
+    rows = board_image(source_rows, 808, dense=range(source_rows))
+    case.add_panel(model.Panel(lines, source_rows, cell_chunks, cell_lines, cells), rows)
+    return case
+
+
+def check_split_first(case, lanes):
+    parts = case.results[0].parts
+    first = first_chunk_levels(parts)
+    levels = [first[line] for line in sorted(first)]
+    for level in (1, 2, 3):
+        case.check(f"first chunks split at k = {level}", level in levels)
+    case.check("first chunk not split in some scanline", 0 in levels)
+    case.check("chunks 0 and 1 split alike",
+               all(part.level == first[part.line] for part in parts if part.chunk == 1))
+    case.check("no window error", not case.window_error)
+
+    # Beat 0 must have ink in the pixels of its last part
+    last_part = [part for part in parts
+                 if part.first <= (model.BEAT_PIXELS - 1) % lanes < part.end
+                 and part.chunk == (model.BEAT_PIXELS - 1) // lanes]
+    inked = [part.line for part in last_part
+             if any(case.expected[model.LINE_BEATS * part.line] >> (4 * column) & 0xF
+                    for column, _, _, _, _ in part.lanes if column < model.BEAT_PIXELS)]
+    case.check("ink in the part that completes beat 0 of every scanline",
+               sorted(inked) == sorted(first))
+    case.notes.append("first chunk split levels by scanline "
+                      + " ".join(str(level) for level in levels))
+
+
 def case_window(lanes):
     case = Case("window")
     lines = 16
@@ -581,6 +639,7 @@ def check_mesh16(case, lanes):
 
 CASES = [("workload", case_workload, check_workload),
          ("split",    case_split,    check_split),
+         ("split_first", case_split_first, check_split_first),
          ("window",   case_window,   check_window),
          ("panels",   case_panels,   check_panels),
          ("small",    case_small,    check_small),
@@ -620,6 +679,10 @@ def split_levels(parts):
         if part.first == 0:
             levels[part.level] += 1
     return levels
+
+
+def first_chunk_levels(parts):
+    return {part.line: part.level for part in parts if part.chunk == 0}
 
 
 def crosses_beat(part):
@@ -715,7 +778,7 @@ def summary(case):
                          for level in sorted(levels) if level > 0) or "none"
     errors = sum(part.status == "error" for part in parts)
     scanlines = sum(panel.lines for panel in case.panels)
-    return (f"{case.name:9s} scanlines {scanlines:3d}  band beats {len(case.band):5d}"
+    return (f"{case.name:11s} scanlines {scanlines:3d}  band beats {len(case.band):5d}"
             f"  expected beats {len(case.expected):5d}  split chunks {split:4d} of "
             f"{chunks:5d} ({by_level}), parts {len(parts):5d}"
             f"  window errors {errors:4d}")
@@ -745,7 +808,7 @@ def main():
             raise model.ModelError(f"{path.name}: file does not read back")
         print(summary(case))
         for note in case.notes:
-            print(f"          {note}")
+            print(f"            {note}")
         for description, passed in case.checks:
             if not passed:
                 failed.append(f"{name}: {description}")
