@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=split",
+      "+test=split_first",
       "+test=window",
       "+test=panels",
       "+test=mesh",
