@@ -245,8 +245,9 @@ own edge at e0. When chunks 0 and 1 are both split at level k, beat 0 is
 complete only with the part of chunk 1 that holds pixel 31, so at 24 lanes
 it takes 10 cycles at k = 1, 13 at k = 2 and 18 at k = 3. The 10-cycle
 bound therefore holds only for a first chunk that is not split or split
-once. No bench case splits a first chunk, so these three figures follow
-from the pipeline and are not measured by the bench.
+once. The bench run split_first measures exactly these figures (section
+17), so a first chunk split at level 2 or 3 misses the bound by 3 and 8
+cycles.
 
 At 24 lanes a scanline of 86 chunks takes 86 cycles when no chunk is
 split, and the port sends its 64 beats within them. At 32 lanes 64 chunks
@@ -1305,6 +1306,7 @@ Run               Covers
 ================  ==================================================================================
 workload          sustained band and scanlines after a primed band, mild distortion, two or more cell rows, dense raw rows and repeats, then idle scanlines whose latency must be 8 or 9 cycles
 split             chunks split with k = 1 to 3; its first chunk is not split
+split_first       scanlines whose chunks 0 and 1 split at k = 1, 2 and 3, one at a time on an empty output, latency of each against section 3
 window            a repeat group at the window top, parts with window errors, W1C of WINDOW_ERROR
 panels            two panels back to back, a first scanline away from band row 0, a band too short, START while armed, a late START with line requests waiting
 mesh              commit rules around a running and an armed panel, commits to the active bank and while armed, the bank swap, a panel with a one-chunk cell on each bank under back-pressure
@@ -1329,6 +1331,23 @@ is the worst of the first streamed scanline and the four idle scanlines.
 Each of them must take exactly 9 cycles at 24 lanes (8 at 32 lanes), and
 its request must have been taken after the scanline before it had left the
 port.
+
+The split_first run counts the same way for a scanline whose first two
+chunks are split at level k, and expects the first beat eight edges after
+the part that holds pixel 31 loads e0. It takes k from the mesh, and a
+figure other than the expected one is an error. A figure over the 10-cycle
+bound is printed and is not an error, because the bound is missed by design
+at k = 2 and 3 (section 3). The run of commit d6e564b at 24 lanes measured
+the following.
+
+==========  ==========  ==========  =========
+Split k     Scanlines   Measured    Expected
+==========  ==========  ==========  =========
+0           1           9           9
+1           3           10          10
+2           2           13          13
+3           2           18          18
+==========  ==========  ==========  =========
 
 At 24 lanes every scanline of every run ends in a short chunk of 8 lanes.
 The results of the sign-off of release 1.0 (run 005, commit 87a7064, the

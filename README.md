@@ -147,14 +147,14 @@ section 3):
 | 9 | e8 of chunk 1 | port register `u_outfifo.pix_data`, `pix_valid`: beat 0 needs pixels 24 to 31 of chunk 1 |
 
 A first chunk that the split rule divides takes longer: 10 cycles at split
-level 1, 13 at level 2 and 18 at level 3 at 24 lanes. These follow from the
-pipeline; no bench case splits a first chunk, so they are not measured.
+level 1, 13 at level 2 and 18 at level 3 at 24 lanes, as measured by the
+bench run split_first at commit d6e564b (doc/spec.rst, section 17).
 
 ## Closed and open
 
 Closed, with the run 005 figures above: the specification, the reference
 model and its cases, the RTL of every unit with all 20 macros, the bench
-(11 runs), the func and shift constraints, the floorplan at the frozen
+(12 runs), the func and shift constraints, the floorplan at the frozen
 outline, scan stitching with its own shift simulation, the scan enable
 tree, the clock tree with cloned gates and a trunk (skew met), hold repair
 by class with delay cells, the repair after global routing, routing with
@@ -177,8 +177,9 @@ Open, each in `signoff/pending` or below with its figure:
 - Clock insertion delay, 360.8 ps against 350 ps, after three trees
   (doc/spec.rst, section 16.6).
 - A first chunk that the split rule divides at level 2 or 3 takes 13 or 18
-  cycles to the port, over the 10-cycle bound (doc/spec.rst, section 3); it
-  is not measured by the bench.
+  cycles to the port, over the 10-cycle bound (doc/spec.rst, section 3),
+  measured by the bench run split_first, which prints the miss without
+  failing on it.
 - The repair by rerouting on the routed database (`make eco`,
   `flow/eco.tcl`) is outside the hand-off chain: on the run-003 database it
   left 93 DRC markers beside wires that it held, and 169 scan enable pins
