@@ -2,17 +2,17 @@ name,figure,value
 bwe,bench_chunk_latency_cycles,9
 bwe,bench_scanline_chunks,6536
 bwe,bench_scanline_cycles,6535
-bwe,cell_area_um2,11426.9
+bwe,cell_area_um2,11437.5
 bwe,core_area_um2,38478.1
 bwe,cycles_per_chunk,0.999847
 bwe,die_area_um2,40327.6
 bwe,excepted_endpoints,2390
 bwe,exceptions,14
-bwe,hold_slack_ns,0.003689
+bwe,hold_slack_ns,0.003635
 bwe,max_delays_ns,13.443
 bwe,period_ns,0.943
-bwe,power_mw,162.811
-bwe,setup_slack_ns,0.008741
+bwe,power_mw,162.826
+bwe,setup_slack_ns,0.023057
 bwe,synth_cells,75677
 bwe,timed_endpoints,51290
-bwe,wire_length_um,660091
+bwe,wire_length_um,660035
