@@ -20,3 +20,5 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 005b,87a7064,24,550,detailed route and final stage (release 1.0; sign-off),+8.7,0,+3.7,0,0,79210,11426.9,51.4,005_release.rst
 006a,0b6e049,24,550,global route with a 20% slew margin (trial on run 005's 4_cts.odb),+20.1,,+10.2,,,,,,005_release.rst
 006b,0b6e049,24,550,global route with a 30% slew margin (trial on run 005's 4_cts.odb),+20.1,,+10.2,0,,79265,,,005_release.rst
+007a,fc053ba,24,550,global route with repair and a 30% slew margin (release 1.1),+20.1,,+10.2,0,,,,,007_release.rst
+007b,fc053ba,24,550,detailed route and final stage (release 1.1; sign-off),+23.1,0,+3.6,0,0,79265,11437.5,51.4,007_release.rst
