@@ -30,13 +30,13 @@ Chunk                    ``LANES`` adjacent output pixels of one scanline
 Scanline                 2,048 pixels of 4 bits, 64 beats of 128 bits
 Throughput               one chunk per cycle while its source footprint fits 8 rows by 65 columns
 Scanline time            ceil(2,048 / ``LANES``) cycles, 86 at 24 lanes
-Chunk latency            9 cycles measured (bench, run 005), bound 10
+Chunk latency            9 cycles measured (bench, run 007), bound 10
 Source window            64 rows of 2,048 bits in 16 ``fakeregfile_128x64`` macros
 Mesh                     2 banks of 64 cells, at most 16 cells across a scanline
 Panel                    1 to 32,767 scanlines and 1 to 32,767 source rows
 Output FIFO              128 beats of 128 bits in 2 ``fakeregfile_128x64`` macros
-Standard cells           75,677 after synthesis, 79,210 routed (run 005)
-Core outline             292.03 x 131.76 um, 51.4% utilization routed (run 005)
+Standard cells           75,677 after synthesis, 79,265 routed (run 007)
+Core outline             292.03 x 131.76 um, 51.4% utilization routed (run 007)
 Die                      296.35 x 136.08 um, 40,327.6 um2, fixed at RTL freeze
 Modes                    ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
 =======================  ==========================================================
@@ -1124,8 +1124,26 @@ Power, sustained workload at TT        162.8 mW (137.6 mW macros, estimate)
 
 The three nets over the slew limit are long fan-out nets whose extracted
 slew came out 1.43 times the global-route estimate. The flow now repairs
-slew 30% below the limit at global route (commit 0b6e049); no routed run
-has that change yet.
+slew 30% below the limit at global route (commit 0b6e049). Release 1.1
+(run 007, commit fc053ba) is the first routed run with that change; at
+global route it inserted 56 buffers in 34 nets and resized 6 cells, and
+its sign-off measured the figures below (``runs/007_release.rst``).
+
+=====================================  ========================================
+Figure, sign-off                       Run 007
+=====================================  ========================================
+Setup at SS, TT and FF                 +23.1, +156.3 and +210.6 ps
+Hold at SS, TT and FF                  +12.1, +9.1 and +3.6 ps
+Clock pin slew at TT                   47.0 ps (limit 60 ps)
+Slew at SS                             0.280 ns worst, no pin over 0.32 ns
+Standard cells                         79,265 (5,110 hold cells)
+Wire length                            660,035 um, 963,285 vias
+Detailed route                         0 markers after 6 iterations, 1 h 35 min
+Power, sustained workload at TT        162.8 mW (137.6 mW macros, estimate)
+=====================================  ========================================
+
+The final stage measured +3.7 ps at SS before its swaps (9 data cells took
+their SLVT twin, 6 clock chain buffers a slower flavor) and +23.1 ps after.
 
 16.6 Clock tree
 ---------------
@@ -1276,7 +1294,9 @@ straps of each rail are the supply pins. The sign-off of run 005 (release
 1.0) fed both nets at their M9 pins at 162.8 mW (25.2 mW of standard cells
 and 137.6 mW of macros, the macro share an estimate) and measured the drops
 below. Both worst points lie near the north edge above the row buffer, as
-the macro power above leads one to expect.
+the macro power above leads one to expect. The sign-off of run 007
+(release 1.1) measured the same drops at the same power
+(``runs/007_reports/ir.txt``).
 
 ====  ==============  ===============================
 Rail  Drop            Worst point
@@ -1286,7 +1306,7 @@ VSS   2.22%, 15.5 mV  M1 rail at (155.1, 132.3 um)
 ====  ==============  ===============================
 
 SLVT cells are at most 35% of the total, for the leakage of six engines.
-The routed design of run 005 has 12.5% (``make vt-share``). LVT is
+The routed designs of run 005 and run 007 have 12.5% (``make vt-share``). LVT is
 unrestricted.
 
 17 Verification

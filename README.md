@@ -10,10 +10,10 @@ loads the mesh and panel geometry over AHB-Lite. The block is hardened flat
 in ASAP7 at 943 ps (1.06 GHz) as the level `bwe`, with 20 SRAM macros and
 `LANES` = 24 smoothing lanes.
 
-![Final layout, release 1.0 (run 005)](doc/bwe_routed.png)
+![Final layout, release 1.1 (run 007)](doc/bwe_routed.png)
 
-The picture shows the final database of release 1.0 (run 005, commit
-87a7064) with one color for each unit. Cells that synthesis renamed take
+The picture shows the final database of release 1.1 (run 007, commit
+fc053ba) with one color for each unit. Cells that synthesis renamed take
 their unit from the synthesis unit map, clones of a clock gate take the
 gate's unit, and repair buffers the unit of the cell that drives them. SRAM
 macros are grey; clock tree, hold and port buffers have colors of their own
@@ -26,30 +26,24 @@ the bus plan is [doc/bus_plan.rst](doc/bus_plan.rst), and the design review
 table is [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 87a7064, built from a clean checkout into an empty
-build folder by `make signoff SIGNOFF_FLAGS=--record` and judged by
-`signoff run signoff/bwe.toml --release` (run 005,
-[runs/005_release.rst](runs/005_release.rst)).
+Release 1.1 is commit fc053ba, built from a clean checkout into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--record` (run 007,
+[runs/007_release.rst](runs/007_release.rst)). Its one change to the flow
+of release 1.0 (run 005, commit 87a7064) is the repair after global
+routing, which now works 30% below the slew limit.
 
-**Release 1.0 is not signed off.** The recorded sign-off of run 005 ended
-in SIGNOFF FAIL for `bwe` (both modes): 24 checks passed, electrical is
-open, and rtl failed; slack and clocks failed only because their pending
-rows from run 003 had nothing left under them, and those rows are now
-removed: rerun on the same database with the present pending rows, slack
-and clocks pass, and electrical and rtl are open under their rows. The
-release run that followed the recorded run ended in SIGNOFF FAIL:
-25 checks passed (record among them), and rtl, slack, clocks and
-electrical failed, since a release allows nothing open. The release bars
-that are not met, and why:
+**Release 1.1 is not signed off.** The recorded sign-off of run 007 ended
+in SIGNOFF FAIL for `bwe` (both modes): 26 checks passed, rtl is open, and
+electrical failed only on its pending row from run 005, since every slew
+and capacitance item passed (worst slew 0.280 ns at SS against 0.32 ns);
+that row is now removed. The release check on that build
+(`signoff run signoff/bwe.toml --release`) gave no result, because the
+machine stopped while it ran; run 008 repeats the build for it
+([runs/008_release_check.rst](runs/008_release_check.rst)). The release
+bars that are not met, and why:
 
-- **Electrical** (slew at most 0.32 ns): 172 pins reach 0.378 ns at SS and
-  0.397 ns at FF, on three long nets (two fan-out trees of placement repair
-  and one AND3x1). Their extracted slew came out 1.43 times the
-  global-route estimate that the last repair works on. The flow now
-  repairs slew 30% below the limit at global route (commit 0b6e049), which
-  removes them at global route, but no routed run has that change yet.
 - **RTL match** (`rtl`): synthesis merged `u_coordgen.part_tail[0]` into
   `part_size[0]`, since both load equal table bits at 24 lanes, and the
   check cannot decide `u_coordgen.part_count[0]`, which reads it: from
@@ -59,26 +53,24 @@ that are not met, and why:
   `signoff/pending`). `make retimed-merge` stands in: it proves by
   induction on the RTL that `part_tail[0]` stays equal to `part_size[0]`
   once they agree, as they do from the first load (and fails at LANES =
-  29, where the tables differ), and the sign-off's
-  gate-level bench passes on the final netlist.
-- **Clock insertion delay** (own script `make clock-tree`): 360.8 ps
+  29, where the tables differ), and the sign-off's gate-level bench passes
+  on the final netlist.
+- **Clock insertion delay** (own script `make clock-tree`): 360.7 ps
   against 350 ps, after three structurally different trees (doc/spec.rst,
-  section 16.6). Skew is 79.7 ps against 80 ps and passes.
-- **Own bus plan script**: it failed in the release build, because the
-  final stage copied the SPEF with the filled database's date, which the
-  script rejects as older than the final database. The copy is dated anew
-  since commit 0b6e049; the same script on the same database, with the
-  SPEF dated anew, passed and wrote doc/bus_plan.rst.
+  section 16.6). Skew is 79.9 ps against 80 ps and passes.
+- **Chunk latency of a split first chunk**: 13 and 18 cycles at split
+  levels 2 and 3 against the 10-cycle bound, measured by the bench run
+  split_first (doc/spec.rst, sections 3 and 17). The sign-off's bench
+  figure, taken on unsplit chunks, is 9 cycles and passes.
 
-Commits after 87a7064 change the flow (the slew margin at global route,
-commit 0b6e049) and add checks (`make views-check-bad`, `make
-retimed-merge`); each check was run on the build of run 005, but no
-`make signoff` has run on those commits yet, so the figures here remain
-those of release 1.0.
+Commits after fc053ba add the bench run split_first (commits 8da61b2 and
+d6e564b), the record of run 007 and documents; none changes the RTL,
+constraints or flow. The figures below are those of run 007.
 
-Run 005's records are [runs/005_release.rst](runs/005_release.rst),
+Run 007's records are [runs/007_release.rst](runs/007_release.rst),
 `runs/signoff.csv` (written by `--record`) and short excerpts of its
-timing, clock, IR and slew reports in [runs/005_reports/](runs/005_reports/).
+timing, clock, IR and slew reports in [runs/007_reports/](runs/007_reports/).
+Release 1.0 (run 005) is recorded in [runs/005_release.rst](runs/005_release.rst).
 
 ## RTL freeze
 
@@ -91,34 +83,32 @@ the `band_valid` port. The outline is fixed in `flow/floorplan.tcl`: core
 ## Targets and results
 
 Each target is set against its measured figure, from the run and commit
-named beside it. Run 005 is the release build of commit 87a7064; its routed
-database repeats that of run 004 (commit bdc5f7c) exactly, since the flow up
-to routing is the same and runs at fixed thread counts.
+named beside it. Run 007 is the release build of commit fc053ba.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, extracted | >= 0 ps | +8.7 ps (TT +160.2, FF +213.2) | sign-off, run 005, 87a7064 |
-| Hold at SS, TT and FF | >= 0 ps | +12.3, +9.2 and +3.7 ps | sign-off, run 005, 87a7064 |
-| Clock insertion delay at SS, all core_clk sinks | <= 350 ps | **360.8 ps** (missed) | make clock-tree, run 005, 87a7064 |
-| Clock skew at SS, all core_clk sinks | <= 80 ps | 79.7 ps | make clock-tree, run 005, 87a7064 |
-| Clock pin slew at TT | <= 60 ps | 46.7 ps | sign-off, run 005, 87a7064 |
-| Slew at every pin | <= 320 ps | **378 ps at SS, 397 ps at FF** on 172 pins of three nets (missed) | sign-off, run 005, 87a7064 |
-| Slew at the scan enable pins, SS | <= 320 ps | 202.1 ps | make scan-enable, run 005, 87a7064 |
-| Static IR drop | <= 3% per rail | VDD 2.64% (18.5 mV), VSS 2.22% (15.5 mV), at 162.8 mW; macro power an estimate | sign-off, run 005, 87a7064 |
-| DRC and LVS | no marker beyond a stock block's | pass | sign-off, run 005, 87a7064 |
-| Routing | no overflow, no marker | 0 overflow, 0 markers after 8 iterations | run 005, 87a7064 |
-| Cycles per chunk, sustained workload | <= 1.01 | 6,535 / 6,536 = 0.9998 | sign-off bench, run 005, 87a7064 |
-| Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles | sign-off bench, run 005, 87a7064 |
+| Setup at SS, extracted | >= 0 ps | +23.1 ps (TT +156.3, FF +210.6) | sign-off, run 007, fc053ba |
+| Hold at SS, TT and FF | >= 0 ps | +12.1, +9.1 and +3.6 ps | sign-off, run 007, fc053ba |
+| Clock insertion delay at SS, all core_clk sinks | <= 350 ps | **360.7 ps** (missed) | make clock-tree, run 007, fc053ba |
+| Clock skew at SS, all core_clk sinks | <= 80 ps | 79.9 ps | make clock-tree, run 007, fc053ba |
+| Clock pin slew at TT | <= 60 ps | 47.0 ps | sign-off, run 007, fc053ba |
+| Slew at every pin | <= 320 ps | 280 ps at SS (`_124617_/B1`), no pin over | sign-off, run 007, fc053ba |
+| Slew at the scan enable pins, SS | <= 320 ps | 207.7 ps | make scan-enable, run 007, fc053ba |
+| Static IR drop | <= 3% per rail | VDD 2.64% (18.5 mV), VSS 2.22% (15.5 mV), at 162.8 mW; macro power an estimate | sign-off, run 007, fc053ba |
+| DRC and LVS | no marker beyond a stock block's | pass | sign-off, run 007, fc053ba |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after 6 iterations | run 007, fc053ba |
+| Cycles per chunk, sustained workload | <= 1.01 | 6,535 / 6,536 = 0.9998 | sign-off bench, run 007, fc053ba |
+| Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles; **13 and 18** with a first chunk split at level 2 and 3 (missed) | sign-off bench, run 007, fc053ba; bench run split_first, d6e564b |
 | LANES | 24 to 32, nearest 50,000 cells | 24 | run 001, 06ceb2e |
-| Standard cells | about 50,000 | 75,677 synthesized, 79,210 routed (5,108 of them hold cells) | run 005, 87a7064 |
-| SRAM macros | 20 | 18 fakeregfile_128x64, 2 fakeram7_64x256 | run 005, 87a7064 |
-| Outline | die at most 40,328 um2, 2.2:1 at 50% | die 40,327.6 um2, core 292.03 x 131.76 um, 51.4% routed | run 005, 87a7064 |
-| SLVT share | <= 35% of cells | 12.5% | make vt-share, run 005, 87a7064 |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, M8 and M9 power only | run 005, 87a7064 |
-| Scan chains | one set for each domain | 6 x 1,874 on core_clk, 2 x 185 on fabric_clk, all shift | make scan-shift, run 005, 87a7064 |
-| Line and branch coverage | >= 90% | 99.51% lines, 98.14% branches | sign-off coverage, run 005, 87a7064 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | sign-off mutants, run 005, 87a7064 |
-| Power, sustained workload at TT | none | 162.8 mW, 137.6 mW of it in the macros (estimate) | sign-off, run 005, 87a7064 |
+| Standard cells | about 50,000 | 75,677 synthesized, 79,265 routed (5,110 of them hold cells) | run 007, fc053ba |
+| SRAM macros | 20 | 18 fakeregfile_128x64, 2 fakeram7_64x256 | run 007, fc053ba |
+| Outline | die at most 40,328 um2, 2.2:1 at 50% | die 40,327.6 um2, core 292.03 x 131.76 um, 51.4% routed | run 007, fc053ba |
+| SLVT share | <= 35% of cells | 12.5% | make vt-share, run 007, fc053ba |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, M8 and M9 power only | run 007, fc053ba |
+| Scan chains | one set for each domain | 6 x 1,874 on core_clk, 2 x 185 on fabric_clk, all shift | make scan-shift, run 007, fc053ba |
+| Line and branch coverage | >= 90% | 99.51% lines, 98.14% branches | sign-off coverage, run 007, fc053ba |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | sign-off mutants, run 007, fc053ba |
+| Power, sustained workload at TT | none | 162.8 mW, 137.6 mW of it in the macros (estimate) | sign-off, run 007, fc053ba |
 
 ## Chunk latency
 
@@ -127,8 +117,8 @@ chunk_latency_cycles`) at the ports, from the edge that takes a line
 request, less the one edge of the request count, to the edge at which the
 scanline's first beat loads the port register, with no other scanline
 outstanding. The worst of the first streamed scanline and four idle
-scanlines is 9 cycles against the bound of 10 (sign-off bench of run 005,
-commit 87a7064). The bus plan counts no register station on any bus, so no
+scanlines is 9 cycles against the bound of 10 (sign-off bench of run 007,
+commit fc053ba). The bus plan counts no register station on any bus, so no
 station adds to it. The stages, from the RTL's valid pipeline (doc/spec.rst,
 section 3):
 
@@ -152,29 +142,26 @@ bench run split_first at commit d6e564b (doc/spec.rst, section 17).
 
 ## Closed and open
 
-Closed, with the run 005 figures above: the specification, the reference
+Closed, with the run 007 figures above: the specification, the reference
 model and its cases, the RTL of every unit with all 20 macros, the bench
 (12 runs), the func and shift constraints, the floorplan at the frozen
 outline, scan stitching with its own shift simulation, the scan enable
 tree, the clock tree with cloned gates and a trunk (skew met), hold repair
-by class with delay cells, the repair after global routing, routing with
-no overflow and no marker, the final-stage flavor swaps, fill, GDS, the
-hand-off views with their read-back, the bus plan, the four-state reset
-run, the integration notes and the recorded sign-off in both modes. In the
-sign-off of run 005 slack, clocks, IR drop, DRC, LVS, routing, power, grid,
-macros, placement, parasitics, corners, sdc, constrained, exceptions,
-crossings, structure, size, equiv, gatesim, design, bench, coverage,
-mutants, goals and lock pass.
+by class with delay cells, the repair after global routing with its slew
+margin, routing with no overflow and no marker, the final-stage flavor
+swaps, fill, GDS, the hand-off views with their read-back, the bus plan,
+the four-state reset run, the integration notes and the recorded sign-off
+in both modes. In the sign-off of run 007 slack, clocks, electrical, IR
+drop, DRC, LVS, routing, power, grid, macros, placement, parasitics,
+corners, sdc, constrained, exceptions, crossings, structure, size, equiv,
+gatesim, design, bench, coverage, mutants, goals and lock pass.
 
 Open, each in `signoff/pending` or below with its figure:
 
-- Slew on three long nets (electrical), 0.378 ns at SS against 0.32 ns. The
-  fix in the flow (slew margin at global route, commit 0b6e049) is judged
-  at global route only; a full run with it is the next step.
 - The RTL match of `u_coordgen.part_count[0]`, which the check cannot decide
   after synthesis merged the register it reads (a 'tool:' row); `make
   retimed-merge` proves the merge on the RTL in its place.
-- Clock insertion delay, 360.8 ps against 350 ps, after three trees
+- Clock insertion delay, 360.7 ps against 350 ps, after three trees
   (doc/spec.rst, section 16.6).
 - A first chunk that the split rule divides at level 2 or 3 takes 13 or 18
   cycles to the port, over the 10-cycle bound (doc/spec.rst, section 3),
@@ -185,11 +172,11 @@ Open, each in `signoff/pending` or below with its figure:
   left 93 DRC markers beside wires that it held, and 169 scan enable pins
   above 320 ps. The last misses are fixed by flavor swaps in the final stage
   instead, which need no new wire.
-- Hold repair pads every endpoint within its 15 ps margin: 5,071 delay cells
-  after the tree (5,108 hold cells in the final database), most on
-  endpoints that were positive before repair.
-- The cell count is 58% over the planned 50,000 at the smallest legal
-  LANES (79,210 routed; the limit of the sign-off is 100,000).
+- Hold repair pads every endpoint within its 15 ps margin: 5,110 hold cells
+  in the final database of run 007, most on endpoints that were positive
+  before repair.
+- The cell count is 59% over the planned 50,000 at the smallest legal
+  LANES (79,265 routed; the limit of the sign-off is 100,000).
 - Two of 30 mutants and one of 20 in control logic survive, because no
   legal port sequence shows them (doc/spec.rst, section 17).
 - Timing through the SRAM macros uses their typical view derated by 10% at
@@ -211,8 +198,10 @@ the floorplan check with its bad-input copy. `.ci/run` calls it.
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 own scripts and their bad-input twins (scan shift, scan enable, four-state,
 utilization, SLVT share, clock tree, bus plan, hold classes, views
-read-back, the proof of the merged register), and then `signoff run signoff/bwe.toml`. On this machine it
-took 3 h 37 min in run 005, 1 h 32 min of it in detailed routing.
+read-back, the proof of the merged register), and then `signoff run
+signoff/bwe.toml`. On this machine it took about 4 h 30 min in run 007:
+2 h 49 min to GDS and the views (1 h 44 min of it in detailed routing), the
+rest in the own scripts and the sign-off run.
 
 Flow targets, each restarting from the stage whose input content changed:
 `make synth floorplan gp scan place cts grt route final gds`, then
