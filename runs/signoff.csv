@@ -1,5 +1,9 @@
 name,figure,value
 bwe,bench_chunk_latency_cycles,9
+bwe,bench_chunk_latency_split_cycles,18
+bwe,bench_chunk_latency_split_k1_cycles,10
+bwe,bench_chunk_latency_split_k2_cycles,13
+bwe,bench_chunk_latency_split_k3_cycles,18
 bwe,bench_scanline_chunks,6536
 bwe,bench_scanline_cycles,6535
 bwe,cell_area_um2,11437.5
