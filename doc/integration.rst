@@ -11,17 +11,19 @@ DMA and the AHB-Lite fabric connect at the west edge and the head formatter
 abuts the east edge. The block has its own power mesh on M8 and M9, whose
 M9 straps are its supply pins.
 
-The measured figures in this document come from run 005
-(``runs/005_release.rst``), the build of release 1.0: commit 87a7064, built
-from a clean checkout by ``make signoff`` and judged by the sign-off. Its
-flow up to routing is that of run 004 (commit bdc5f7c,
-``runs/004_closure.rst``), whose figures it repeated exactly. The RTL is the
-frozen RTL of commit d23a7b2 with one change after freeze (commit f8cf55c),
-which opens the clock gates of the decompressor on registered state.
+The measured figures in this document come from run 008
+(``runs/008_release_check.rst``): release 1.1 (run 007, commit fc053ba,
+``runs/007_release.rst``) built again from a clean checkout at commit
+993244f, whose RTL, constraints and flow are those of fc053ba. Run 008
+repeated every figure of run 007 exactly, and its views, sign-off and own
+scripts are the ones read here. The RTL is the frozen RTL of commit d23a7b2
+with one change after freeze (commit f8cf55c), which opens the clock gates
+of the decompressor on registered state.
 
-Release 1.0 is not signed off. The sign-off of run 005 fails on slew at
-three long nets and on the RTL match of one register, and the own clock
-measurement misses the insertion delay limit; section 9 lists them. Timing
+Release 1.1 is not signed off. Its sign-off leaves the RTL match of one
+register open under a 'tool:' row, the own clock measurement misses the
+insertion delay limit, and a first chunk that the split rule divides misses
+the latency bound; section 9 lists them. Timing
 that passes through a macro uses the macros' typical view, derated by 10%
 at every corner, and is marked as an estimate. So is every figure that
 rests on the macro power of the limits file.
@@ -31,20 +33,20 @@ The main figures are listed below.
 =========================  ==================================================  ========================================================
 Item                       Value                                               Source
 =========================  ==================================================  ========================================================
-Die                        296.352 x 136.08 um (40,327.6 um2)                  ``bwe.lef``, run 005
+Die                        296.352 x 136.08 um (40,327.6 um2)                  ``bwe.lef``, run 008
 Core                       292.032 x 131.76 um, 2.16 um inside every die edge  ``flow/floorplan.tcl``
-Signal pins                371 on M4, at the west and east edges               ``bwe.lef``, run 005
-Supply pins                ``VDD`` and ``VSS``, 27 M9 straps each              ``bwe.lef``, run 005
+Signal pins                371 on M4, at the west and east edges               ``bwe.lef``, run 008
+Supply pins                ``VDD`` and ``VSS``, 27 M9 straps each              ``bwe.lef``, run 008
 Routing layers             signals M2 to M7, clocks M4 to M7                   ``flow/floorplan.tcl``
 Power mesh                 M8 and M9, which carry no signal wire               ``flow/pdn.tcl``
 Clocks                     ``core_clk`` 943 ps, ``fabric_clk`` 2.5 ns          ``constraints/bwe_func.sdc``
-Standard cells             79,210, of them 5,071 hold delay cells              ``utilization.txt``, ``hold_classes_after.txt``, run 005
-Utilization                51.4% (cells, taps and macros in the core)          ``utilization.txt``, run 005
-Routing                    0 overflow, 0 markers after 8 iterations            ``grt.log``, ``drt.log``, run 005
-Macros                     18 ``fakeregfile_128x64``, 2 ``fakeram7_64x256``    ``6_final.def``, run 005
-Setup at SS, extracted     +8.7 ps                                             sign-off, run 005
-Hold at SS, TT and FF      +12.3, +9.2 and +3.7 ps                             sign-off, run 005
-Power, sustained workload  162.8 mW at TT (estimate)                           sign-off, run 005
+Standard cells             79,265, of them 5,071 hold delay cells              ``utilization.txt``, ``hold_classes_after.txt``, run 008
+Utilization                51.4% (cells, taps and macros in the core)          ``utilization.txt``, run 008
+Routing                    0 overflow, 0 markers after 6 iterations            ``grt.log``, ``drt.log``, run 008
+Macros                     18 ``fakeregfile_128x64``, 2 ``fakeram7_64x256``    ``6_final.def``, run 008
+Setup at SS, extracted     +23.1 ps                                            sign-off, run 008
+Hold at SS, TT and FF      +12.1, +9.1 and +3.6 ps                             sign-off, run 008
+Power, sustained workload  162.8 mW at TT (estimate)                           sign-off, run 008
 =========================  ==================================================  ========================================================
 
 2 Outline and Pins
@@ -57,7 +59,7 @@ The origin of the abstract is the southwest corner of the die. The core
 starts 2.16 um inside every die edge. The 20 macros sit flush with the
 north or south core edge, each with a halo of 2.16 um, as derived in the
 specification (section 16.2). Their places in die coordinates
-(``6_final.def`` of run 005) are listed below.
+(``6_final.def`` of run 008) are listed below.
 
 ================  ======  ==================  =================
 Macros            Count   x (um)              Edges
@@ -73,7 +75,7 @@ Output FIFO       2       285.832 to 294.192  north and south
 The pins are grouped by interface on the edge that faces each partner
 (``pin_constraints`` in ``flow/setup.tcl``). Within its region the pin
 placer sets every pin on an M4 track (``place_pins``). The regions and the
-pins that run 005 placed in them (``bwe.lef``) are listed below, with y
+pins that run 008 placed in them (``bwe.lef``) are listed below, with y
 measured from the south die edge to the centre of the pin.
 
 .. list-table::
@@ -144,52 +146,53 @@ the chip. A trunk of three BUFx12f carries it to the centre of the sinks in
 about 100 ps, and the tree reaches every sink through 5 to 12 levels
 (specification, section 16.6). The tree was measured by ``make
 clock-tree`` (``scripts/clock_tree.tcl``, SS, extracted parasitics, late
-derate) on the final database of run 005, after the final stage's swaps.
+derate) on the final database of run 008, after the final stage's swaps.
 Its figures are listed below beside those of run 003.
 
 ======================================  ===================  ===================  =========
-Figure, SS                              Run 003              Run 005              Limit
+Figure, SS                              Run 003              Run 008              Limit
 ======================================  ===================  ===================  =========
 ``core_clk`` sinks                      11,290 (38 macro)    11,290 (38 macro)    none
 ``core_clk`` tree buffers               2,148                1,020                none
-``core_clk`` insertion delay, latest    509.6 ps             360.8 ps             350 ps
-``core_clk`` earliest and mean          426.7 and 477.1 ps   281.1 and 335.2 ps   none
-``core_clk`` skew                       82.9 ps              79.7 ps              80 ps
-Macro clock pins (estimate)             456.3 to 494.4 ps    281.1 to 310.9 ps    none
+``core_clk`` insertion delay, latest    509.6 ps             360.7 ps             350 ps
+``core_clk`` earliest and mean          426.7 and 477.1 ps   280.8 and 335.6 ps   none
+``core_clk`` skew                       82.9 ps              79.9 ps              80 ps
+Macro clock pins (estimate)             456.3 to 494.4 ps    280.8 to 311.2 ps    none
 ``fabric_clk`` sinks                    384                  384                  none
-``fabric_clk`` latest and skew          251.6 and 140.3 ps   181.3 and 101.9 ps   none
+``fabric_clk`` latest and skew          251.6 and 140.3 ps   181.4 and 101.8 ps   none
 ======================================  ===================  ===================  =========
 
-The insertion delay misses its limit by 10.8 ps (section 9). The macro
+The insertion delay misses its limit by 10.7 ps (section 9). The macro
 clock pins count in both figures, and their load comes from the typical
 macro view. The tree stage aims the macros 30 ps ahead of the registers;
 the final stage then steps the clock chain buffers of every macro that
-arrives more than 72 ps before the latest register to slower flavors (9
-steps in run 005, ``final_swap.log``), which brought the skew from 113.9 ps
-(run 004, before the swaps) to 79.7 ps. The sign-off measures the clock
-pin slew at TT at 46.7 ps at most (limit 60 ps).
+arrives more than 72 ps before the latest register to slower flavors (6
+clock chain buffers in run 008, as in run 007, ``final_swap.log``), which
+brought the skew from 113.9 ps (run 004, before the swaps) to 79.9 ps. The
+sign-off measures the clock pin slew at TT at 47.0 ps at most (limit
+60 ps).
 
 The port budgets of section 4 count from the mean clock arrival at the
-registers that connect to ports. The sign-off of run 005 measured it, for
+registers that connect to ports. The sign-off of run 008 measured it, for
 the ``func`` mode, as listed below.
 
 ==============  ========  ========  ========
 Mean arrival    SS        TT        FF
 ==============  ========  ========  ========
-``core_clk``    310.5 ps  250.1 ps  219.2 ps
-``fabric_clk``  134.7 ps  102.3 ps  86.1 ps
+``core_clk``    310.9 ps  250.4 ps  219.5 ps
+``fabric_clk``  134.6 ps  102.3 ps  86.0 ps
 ==============  ========  ========  ========
 
 The timing views carry the clock insertion of each clock as a clock tree
 arc. The level above balances its clock to the block with these arcs,
 which are listed below for the rising edge from the Liberty views of run
-005 (``min_clock_tree_path`` and ``max_clock_tree_path``).
+008 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 =======================  ========  ========  ========  ========
-Clock tree arc, run 005  SS min    SS max    FF min    FF max
+Clock tree arc, run 008  SS min    SS max    FF min    FF max
 =======================  ========  ========  ========  ========
-``core_clk``             251.2 ps  333.9 ps  160.8 ps  239.8 ps
-``fabric_clk``           49.8 ps   149.9 ps  36.7 ps   100.7 ps
+``core_clk``             251.2 ps  333.8 ps  160.9 ps  240.4 ps
+``fabric_clk``           50.0 ps   150.0 ps  36.9 ps   100.7 ps
 =======================  ========  ========  ========  ========
 
 The written SDC views tie every budget to a reference register of the
@@ -239,13 +242,13 @@ In the ``shift`` mode (``constraints/bwe_shift.sdc``) both clocks run at
 10 ns, every port has a budget of 3,000 ps on its own domain's clock, and
 ``scan_en``, ``scan_mode`` and ``core_rst_n`` are held at 1.
 
-The scan stage of run 005 builds the ``scan_en`` fan-out as a tree by
+The scan stage of run 008 builds the ``scan_en`` fan-out as a tree by
 location (specification, section 15). It has 389 BUFx4 at level 1, 30
 BUFx8 at level 2 and 4 BUFx12 on the spine, and drives the enables of
 11,614 scan flops and 253 clock gates (``scan.txt``). On the routed
 database at SS with extracted parasitics, its insertion delay runs from
-190.1 to 522.3 ps after the port buffer and its worst slew at an enable
-pin is 202.1 ps (``scan_enable.txt``).
+188.4 to 525.8 ps after the port buffer and its worst slew at an enable
+pin is 207.7 ps (``scan_enable.txt``).
 
 The pixel port's ``pix_ready`` reaches the read enable of the FIFO macros,
 so its setup arc in the timing views is an estimate.
@@ -330,7 +333,7 @@ specification (section 7.4).
 
 ``VDD`` and ``VSS`` are each 27 vertical straps on M9, 1.6 um wide at a
 pitch of 10.8 um, from y = 2.151 um to 133.929 um (``VDD``) and to
-134.56 um (``VSS``), as written in ``bwe.lef`` of run 005. The first
+134.56 um (``VSS``), as written in ``bwe.lef`` of run 008. The first
 ``VSS`` strap is at x = 3.36 um and the first ``VDD`` strap at
 x = 6.56 um. The level above connects its grid to every strap on M9.
 Inside the block the straps feed an M8 mesh of the same pitch, M7 straps
@@ -340,15 +343,15 @@ at 21.6 um, M5 and M6 straps at 5.4 um, and the M1 and M2 rails
 6.2 Power at the sustained workload
 -----------------------------------
 
-The sign-off of run 005 computed power at TT from the activity of the
-workload run of the bench on its final netlist (8,540 ns, 1,390.5 nJ). The
+The sign-off of run 008 computed power at TT from the activity of the
+workload run of the bench on its final netlist (8,540 ns, 1,390.6 nJ). The
 macro share is the macros' typical Liberty power plus the fixed 1.2 mW for
 each ``fakeregfile_128x64`` and 2.5 mW for each ``fakeram7_64x256`` of
 ``signoff/bwe.limits.toml``, so every figure below is an estimate. Run 003,
 with 93,443 cells and the stock tree, had 166.3 mW.
 
 ====================  ========
-Group, run 005        Power
+Group, run 008        Power
 ====================  ========
 Macros                137.6 mW
 Clock network         8.9 mW
@@ -365,12 +368,12 @@ each strap of a rail.
 ------------------
 
 Static IR drop must be at most 3% for each rail at the 0.70 V typical
-supply, which is 21 mV. The sign-off of run 005 fed both nets at their M9
+supply, which is 21 mV. The sign-off of run 008 fed both nets at their M9
 pins and found the drops listed below. They rest on the power of section
 6.2 and are estimates.
 
 ====  ==============  ==========================================  ====================
-Rail  Drop, run 005   Worst point, run 005                        Left for level above
+Rail  Drop, run 008   Worst point, run 008                        Left for level above
 ====  ==============  ==========================================  ====================
 VDD   2.64%, 18.5 mV  M1 rail at (155.1, 132.0 um)                0.36%, 2.5 mV
 VSS   2.22%, 15.5 mV  M1 rail at (155.1, 132.3 um)                0.78%, 5.5 mV
@@ -389,7 +392,7 @@ block's current.
 ``bwe.lef`` is written from the final database by ``flow/views.tcl``
 (``write_abstract_lef -bloat_occupied_layers``). Every layer that the block
 uses is obstructed as a whole, so the level above can neither route over
-the block nor pass its own mesh across it. The abstract of run 005 is
+the block nor pass its own mesh across it. The abstract of run 008 is
 listed below.
 
 =================  ==========================================================
@@ -415,7 +418,7 @@ every other pin.
 
 ``make views`` (``mk/views.mk``) writes every view from the final database
 ``build/bwe/6_final.odb`` and its GDS into ``build/bwe/views``, and rebuilds
-first any flow stage whose inputs have changed. The views of run 005 are
+first any flow stage whose inputs have changed. The views of run 008 are
 written from its final database, after the final stage's swaps. Every view but the GDS and the SPEF names ``flow/views.tcl`` as
 its generator on its first line. ``make views-check`` reads every view back
 and fails on any warning. The views are listed below with the way to read
@@ -456,30 +459,31 @@ them.
        tied to their reference pins
      - ``read_sdc`` after the netlist and the SPEF
 
-``make views-check`` read back the views of run 005 as listed below
+``make views-check`` read back the views of run 008 as listed below
 (``build/bwe/views/logs``). ``make views-check-bad`` makes a bad copy of
 each kind of view (a LEF pin removed, a port renamed in the FF Liberty and
 in the netlist, a second top cell in the GDS) and requires the read-back to
-reject each. It was added after the release build and run on the views of
-run 005, where it rejected all four; ``make signoff`` runs it from then on.
+reject each; on the views of run 008 it rejected all four.
 
 =================  ==========================================================================
-Check, run 005     Result
+Check, run 008     Result
 =================  ==========================================================================
 ``check_lef``      296.352 x 136.08 um, 371 signal pins, obstructions on M1 to M9 and the threshold layers
-``check_lib``      382 pins and buses, 176 clock arcs, FF arcs a median of 0.653 of SS
-``check_lib``      ``core_clk`` tree arc 333.9 ps at SS and 239.8 ps at FF
-``check_netlist``  79,230 instances, 371 ports as in ``bwe.lef``, parasitics on every loaded net
-``check_netlist``  ``bwe_func.sdc``, setup +8.7 ps and hold +12.4 ps at SS; ``bwe_shift.sdc`` read
+``check_lib``      382 pins and buses, 176 clock arcs, FF arcs a median of 0.652 of SS
+``check_lib``      ``core_clk`` tree arc 333.8 ps at SS and 240.4 ps at FF
+``check_netlist``  79,285 instances, 371 ports as in ``bwe.lef``, parasitics on every loaded net
+``check_netlist``  ``bwe_func.sdc``, setup +23.1 ps and hold +12.1 ps at SS; ``bwe_shift.sdc`` read
 ``check_gds``      one top cell ``bwe`` of 296.352 x 136.080 um inside the abstract's outline
 =================  ==========================================================================
 
 9 Open Items
 ============
 
-Release 1.0 (run 005, commit 87a7064) is not signed off: its sign-off ended
-in SIGNOFF FAIL. The items that fail, and the other open items, are listed
-below, each in ``signoff/pending`` or in the README.
+Release 1.1 (run 007, commit fc053ba, rebuilt as run 008 at commit
+993244f) is not signed off: its recorded sign-off ended in SIGNOFF OPEN
+with the RTL match open under a 'tool:' row, and the release check, which
+allows nothing open, in SIGNOFF FAIL. The items that fail or stay open are
+listed below, each in ``signoff/pending`` or in the README.
 
 .. list-table::
    :header-rows: 1
@@ -488,30 +492,24 @@ below, each in ``signoff/pending`` or in the README.
    * - Item
      - Figure
      - Limit
-   * - Slew at every pin (electrical)
-     - Run 005, sign-off: 0.378 ns at SS and 0.397 ns at FF on 172 pins of
-       three long nets, two fan-out trees of placement repair (121 and 102
-       loads) and one AND3x1 with 17 loads. Their extracted slew came out
-       1.43 times the global-route estimate. The flow now repairs slew 30%
-       below the limit at global route (commit 0b6e049); no routed run has
-       that change yet.
-     - 0.32 ns
    * - RTL match of ``u_coordgen.part_count[0]`` (rtl)
-     - Run 005, sign-off: synthesis merged ``u_coordgen.part_tail[0]`` into
+     - Run 008, sign-off: synthesis merged ``u_coordgen.part_tail[0]`` into
        ``part_size[0]``, and the check cannot decide the register that
-       reads it. Held as a limitation of the check; the gate-level bench
-       passes on the final netlist.
+       reads it. Held as a limitation of the check; ``make retimed-merge``
+       proves the merge on the RTL, and the gate-level bench passes on the
+       final netlist.
      - proved or matched
    * - ``core_clk`` insertion delay at SS
-     - Run 005, ``make clock-tree`` on the final database: 360.8 ps. The
+     - Run 008, ``make clock-tree`` on the final database: 360.7 ps. The
        latest registers sit behind the trunk, five tree levels, the gate
        and its leaf buffer, all SLVT, so no chain is left to remove.
      - 350 ps
    * - Latency of a split first chunk
-     - At 24 lanes a first chunk split at level 2 or 3 takes 13 or 18
-       cycles to the port (specification, section 3). No bench case splits
-       a first chunk, so these figures follow from the pipeline and are not
-       measured.
+     - At 24 lanes a first chunk split at level 1, 2 or 3 takes 10, 13 or
+       18 cycles to the port, measured by the bench run split_first
+       (specification, sections 3 and 17; sign-off figures
+       ``bench_chunk_latency_split_k1_cycles`` to ``_k3_cycles`` of run
+       008).
      - 10 cycles
    * - Repair on the routed database
      - ``make eco`` (``flow/eco.tcl``) stays outside the hand-off chain: on
@@ -520,15 +518,16 @@ below, each in ``signoff/pending`` or in the README.
        the early macro clocks instead.
      - none
    * - Standard cells
-     - Run 005: 75,677 synthesized and 79,210 routed, 5,071 of them hold
-       delay cells
+     - Run 008: 75,677 synthesized and 79,265 routed, 5,071 of them hold
+       delay cells from the repair after the tree (5,110 hold cells in the
+       final database of run 007, as counted for its layout picture)
      - about 50,000 planned
    * - Surviving mutants
-     - Sign-off of run 005: 28 of 30 and 19 of 20 in control logic caught.
+     - Sign-off of run 008: 28 of 30 and 19 of 20 in control logic caught.
        No legal port sequence shows the three survivors.
      - 26 of 30 and 14 of 20
 
-The items that run 003 missed and run 005 meets are listed below with the
+The items that run 003 missed and run 008 meets are listed below with the
 figures of both sign-off runs.
 
 .. list-table::
@@ -537,19 +536,19 @@ figures of both sign-off runs.
 
    * - Item
      - Run 003
-     - Run 005
+     - Run 008
    * - Setup at SS, limit 0 ps
      - -56.2 ps on 8 of 25,333 endpoints
-     - +8.7 ps
+     - +23.1 ps
    * - Hold at SS, TT and FF, limit 0 ps
      - -4.8, -1.4 and -3.4 ps
-     - +12.3, +9.2 and +3.7 ps
+     - +12.1, +9.1 and +3.6 ps
    * - Clock pin slew at TT, limit 60 ps
      - 94.4 ps on 17 of 11,636 register clock pins
-     - 46.7 ps
+     - 47.0 ps
    * - Slew at the scan enable pins, limit 320 ps
      - 0.419 ns on 1,184 pins
-     - 202.1 ps at SS (``make scan-enable``)
+     - 207.7 ps at SS (``make scan-enable``)
    * - ``core_clk`` skew at SS, limit 80 ps (``make clock-tree``)
      - 82.9 ps
-     - 79.7 ps
+     - 79.9 ps

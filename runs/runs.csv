@@ -22,3 +22,4 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 006b,0b6e049,24,550,global route with a 30% slew margin (trial on run 005's 4_cts.odb),+20.1,,+10.2,0,,79265,,,005_release.rst
 007a,fc053ba,24,550,global route with repair and a 30% slew margin (release 1.1),+20.1,,+10.2,0,,,,,007_release.rst
 007b,fc053ba,24,550,detailed route and final stage (release 1.1; sign-off),+23.1,0,+3.6,0,0,79265,11437.5,51.4,007_release.rst
+008,993244f,24,550,rebuild of release 1.1 from a clean checkout; release check (SIGNOFF FAIL on rtl only),+23.1,0,+3.6,0,0,79265,11437.5,51.4,008_release_check.rst

@@ -38,11 +38,15 @@ routing, which now works 30% below the slew limit.
 in SIGNOFF FAIL for `bwe` (both modes): 26 checks passed, rtl is open, and
 electrical failed only on its pending row from run 005, since every slew
 and capacitance item passed (worst slew 0.280 ns at SS against 0.32 ns);
-that row is now removed. The release check on that build
-(`signoff run signoff/bwe.toml --release`) gave no result, because the
-machine stopped while it ran; run 008 repeats the build for it
-([runs/008_release_check.rst](runs/008_release_check.rst)). The release
-bars that are not met, and why:
+that row is now removed. The release check on that build gave no
+result, because the machine stopped while it ran. Run 008
+([runs/008_release_check.rst](runs/008_release_check.rst)) built commit
+993244f (the flow of fc053ba with the bench run split_first) again from a
+clean checkout, repeated every figure of run 007, recorded the four
+split-first latency figures (commit 0daa0a6), and ran
+`signoff run signoff/bwe.toml --release`, which ended in SIGNOFF FAIL: 28
+checks passed and rtl failed, since a release allows nothing open. The
+release bars that are not met, and why:
 
 - **RTL match** (`rtl`): synthesis merged `u_coordgen.part_tail[0]` into
   `part_size[0]`, since both load equal table bits at 24 lanes, and the
@@ -64,12 +68,15 @@ bars that are not met, and why:
   figure, taken on unsplit chunks, is 9 cycles and passes.
 
 Commits after fc053ba add the bench run split_first (commits 8da61b2 and
-d6e564b), the record of run 007 and documents; none changes the RTL,
-constraints or flow. The figures below are those of run 007.
+d6e564b), the records of runs 007 and 008 and documents; none changes the
+RTL, constraints or flow. The figures below are those of run 007, which
+run 008 repeated; doc/integration.rst reads the build of run 008.
 
 Run 007's records are [runs/007_release.rst](runs/007_release.rst),
 `runs/signoff.csv` (written by `--record`) and short excerpts of its
 timing, clock, IR and slew reports in [runs/007_reports/](runs/007_reports/).
+`runs/signoff.csv` now holds the record of run 008 (commit 0daa0a6), which
+equals run 007's but for the four split-first figures that it adds.
 Release 1.0 (run 005) is recorded in [runs/005_release.rst](runs/005_release.rst).
 
 ## RTL freeze
