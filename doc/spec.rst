@@ -1385,6 +1385,10 @@ Branch coverage    98.14%
 Mutants            28 of 30 caught, and 19 of 20 in control logic
 =================  ==========================================================
 
+The sign-off of run 008 (release 1.1 rebuilt at commit 993244f, with the
+bench run split_first) measured 99.51% of the lines (1,021 of 1,026),
+98.14% of the branches (317 of 323) and the same mutant figures.
+
 No legal port sequence shows the three surviving mutants. They are the core
 reset condition of ``window_pending_q`` in ``bwe_cdc``, the enable of a
 lane's grey clock gate held at 1, and the IDLE condition of ``write_now``
