@@ -58,12 +58,28 @@ hierarchy -check -top bwe
 # Generic synthesis by unit
 # ------------------------------------------------------------------------------
 
+# Every register of the RTL keeps a flip-flop of its own. Yosys's opt_merge,
+# which runs inside each opt of the synth script, merges flip-flops with the
+# same inputs, and some of those equalities hold only by induction: in
+# releases 1.0 and 1.1 it merged u_coordgen.part_tail[0] into part_size[0]
+# (equal table bits at 24 lanes), which the RTL match compares from
+# unmatched start states and fails. The keep attribute holds the flip-flops
+# apart through synth; it is taken off after mapping, so that opt_dff and
+# opt_clean still remove constant and unread ones. Cost at 24 lanes: 319
+# flip-flops and 696 cells (synthesis report).
+synth -top bwe -run begin:coarse
+yosys proc
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$aldff} {t:$dffsr} {t:$dlatch}
+
 # Adders stay generic gates for ABC, because the kit's full-adder cells are
 # slow at SS. Their carries use a Kogge-Stone tree, since the default ripple
 # chain of a 32-bit add alone takes longer than the core period.
-synth -top bwe -noabc -extra-map +/choices/kogge-stone.v
+synth -top bwe -noabc -extra-map +/choices/kogge-stone.v -run coarse:
 opt -purge
 yosys rename -wire t:*DFF*
+setattr -unset keep {t:$_*DFF*}
+opt_dff
+opt_clean -purge
 
 # ------------------------------------------------------------------------------
 # Technology mapping
