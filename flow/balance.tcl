@@ -389,6 +389,138 @@ while {1} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Trim
+# ------------------------------------------------------------------------------
+
+# The chains grow a whole BUFx4 at a time, about 35 ps, so a branch could land
+# up to half of that after the target, and the latest of those set the
+# insertion delay (run 007: the latest 1% of the sinks sat behind such
+# chains). The buffer that feeds each chain's branch is therefore given the
+# drive and flavor whose delay lands its mean nearest the target, never more
+# than 2 ps after it. The ladder of masters is measured once on one chain
+# buffer, and each round swaps by the ladder and times again.
+set ladder_masters {}
+foreach drive {BUFx4 BUFx4f BUFx5 BUFx6f} {
+  foreach flavor {SL L R} {
+    set master [[ord::get_db] findMaster ${drive}_ASAP7_75t_$flavor]
+    if {$master ne "NULL"} {
+      lappend ladder_masters $master
+    }
+  }
+}
+
+# Only chain buffers of the balancing are trimmed: the drivers of moved gates,
+# of register groups and of macros keep their masters, and macros their lead.
+set trimmable {}
+dict for {name branch} $branches {
+  set head [dict get $branch head]
+  if {$head ne "" && [dict get $branch lead] == 0.0 && [$head getMaster] eq $chain_master} {
+    dict set trimmable $name $head
+  }
+}
+
+proc stage_delay_ps {buffer} {
+  set name [$buffer getName]
+  return [expr {[arrival_ps "$name/Y"] - [arrival_ps "$name/A"]}]
+}
+
+set trim_tolerance 2.0
+set ladder {}
+if {[dict size $trimmable] > 0} {
+  set probe [lindex [dict values $trimmable] 0]
+  set probe_master [$probe getMaster]
+  foreach master $ladder_masters {
+    $probe swapMaster $master
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    lappend ladder [list $master [stage_delay_ps $probe]]
+  }
+  $probe swapMaster $probe_master
+  set ladder [lsort -real -index 1 $ladder]
+}
+set report [open $reports/clock_trim_ladder.txt w]
+foreach entry $ladder {
+  puts $report [format "%-24s %6.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+}
+close $report
+
+proc ladder_delay {master} {
+  global ladder
+  foreach entry $ladder {
+    if {[lindex $entry 0] eq $master} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
+}
+
+# The ladder is measured at one load, so a swap that left its branch further
+# from the target than before is undone, and that branch is left alone.
+set pending {}
+set frozen  {}
+for {set trim_round 0} {$trim_round < 4 && [llength $ladder] > 0} {incr trim_round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set swapped  0
+  set reverted 0
+  dict for {name head} $trimmable {
+    set mean [branch_mean $name]
+    if {[dict exists $pending $name]} {
+      lassign [dict get $pending $name] old_master old_error
+      dict unset pending $name
+      if {abs($mean - $target) > abs($old_error) + 0.5} {
+        $head swapMaster $old_master
+        dict set frozen $name 1
+        incr reverted
+        continue
+      }
+    }
+    if {[dict exists $frozen $name] || $trim_round == 3} {
+      continue
+    }
+    set now [ladder_delay [$head getMaster]]
+    # The master whose ladder delay lands the mean nearest the target, at
+    # most trim_tolerance after it
+    set best ""
+    foreach entry $ladder {
+      lassign $entry master delay
+      set landing [expr {$mean + $delay - $now - $target}]
+      if {$landing > $trim_tolerance} {
+        continue
+      }
+      if {$best eq "" || abs($landing) < abs($best_landing)} {
+        set best $master
+        set best_landing $landing
+      }
+    }
+    # A branch that even the fastest master leaves late takes that master.
+    if {$best eq ""} {
+      lassign [lindex $ladder 0] best delay
+      set best_landing [expr {$mean + $delay - $now - $target}]
+    }
+    if {$best ne [$head getMaster] && abs($best_landing) + 0.5 < abs($mean - $target)} {
+      dict set pending $name [list [$head getMaster] [expr {$mean - $target}]]
+      $head swapMaster $best
+      incr swapped
+    }
+  }
+  puts [format "balance trim round %d: %d chain heads swapped, %d swaps undone" $trim_round $swapped $reverted]
+  if {$swapped == 0} {
+    break
+  }
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set means {}
+dict for {name branch} $branches {
+  set mean [branch_mean $name]
+  if {$mean ne ""} {
+    dict set means $name $mean
+  }
+}
+
 set report [open $reports/clock_branches.txt w]
 puts $report [format "%-52s %8s %8s %10s" branch sinks buffers "mean ps"]
 dict for {name branch} $branches {
@@ -396,6 +528,41 @@ dict for {name branch} $branches {
     [dict get $branch length] [expr {[dict exists $means $name] ? [format %.1f [dict get $means $name]] : "-"}]]
 }
 puts $report [format "\ntarget mean arrival at SS %.1f ps after %d rounds" $target $round]
+close $report
+
+# The latest 1% of the sinks, by branch and by the buffer that drives them
+set arrivals {}
+dict for {name branch} $branches {
+  foreach pin [dict get $branch measured] {
+    lappend arrivals [list [arrival_ps $pin] $name $pin]
+  }
+}
+set arrivals [lsort -real -decreasing -index 0 $arrivals]
+set tail_count [expr {int(ceil([llength $arrivals] / 100.0))}]
+set tail {}
+foreach entry [lrange $arrivals 0 [expr {$tail_count - 1}]] {
+  lassign $entry arrival name pin
+  set split [string last / $pin]
+  set sink_term [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+  set driver "-"
+  foreach term [[$sink_term getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [[$term getInst] getName]
+    }
+  }
+  set key [list $name $driver]
+  if {![dict exists $tail $key]} {
+    dict set tail $key [list 0 $arrival]
+  }
+  lassign [dict get $tail $key] count worst
+  dict set tail $key [list [incr count] $worst]
+}
+set report [open $reports/clock_tail.txt w]
+puts $report [format "Latest %d of %d sinks at SS (placement estimate), by branch and driving buffer" $tail_count [llength $arrivals]]
+puts $report [format "%-46s %-22s %6s %9s" branch "driving buffer" sinks "latest ps"]
+foreach {key value} [lsort -stride 2 -index {1 1} -real -decreasing $tail] {
+  puts $report [format "%-46s %-22s %6d %9.1f" {*}$key {*}$value]
+}
 close $report
 
 detailed_placement

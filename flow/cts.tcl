@@ -225,6 +225,17 @@ clock_tree_synthesis \
   -delay_buffer_derate 0 \
   -repair_clock_nets
 
+# The tree builder roots its tree in a buffer of fanout two beside the
+# trunk's last buffer, which it also moves from its planned place to the
+# tap. The root buffer only adds a stage to every register (16 ps on the
+# mean arrival at SS, placement estimate), so it is taken out and the trunk
+# drives the tree's first branches itself.
+set root_buffer [$block findInst "clkbuf_0_[$tap_net getName]"]
+if {$root_buffer eq "NULL"} {
+  error "cts: no root buffer clkbuf_0_[$tap_net getName] below the trunk"
+}
+remove_buffers [$root_buffer getName]
+
 # The trunk and the tree above the clock gates are routed at twice the
 # spacing. Twice the width as well left about 160 rect-only markers on M4
 # and M5 that detailed routing did not clear in 14 iterations.
