@@ -178,6 +178,35 @@ proc branch_mean {name} {
   return [expr {$total / [llength $pins]}]
 }
 
+# The arrival that a branch is balanced on: the mean of its registers, or
+# the mean of its latest leaf group less 5 ps where that is later. A gate
+# whose leaf groups lie far apart has a late group that the mean hides, and
+# that group set the insertion delay (run 009: two registers 17 ps after
+# their branch's mean).
+set leaf_spread 5.0
+proc branch_arrival {name} {
+  global branches leaf_of leaf_spread
+  set pins [dict get $branches $name measured]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  set total 0.0
+  set groups {}
+  foreach pin $pins {
+    set arrival [arrival_ps $pin]
+    set total [expr {$total + $arrival}]
+    # Macro pins are open when the leaf nets are read; a macro is one group.
+    set group [expr {[dict exists $leaf_of $pin] ? [dict get $leaf_of $pin] : $name}]
+    dict lappend groups $group $arrival
+  }
+  set value [expr {$total / [llength $pins]}]
+  dict for {leaf arrivals} $groups {
+    set group_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set value [expr {max($value, $group_mean - $leaf_spread)}]
+  }
+  return $value
+}
+
 proc tree_nets {net} {
   set nets [list $net]
   foreach term [$net getITerms] {
@@ -192,12 +221,23 @@ proc tree_nets {net} {
   return $nets
 }
 
+# The leaf net of every measured pin, before any chain moves the pins of a
+# register group to a net of its own
+set leaf_of {}
+dict for {name branch} $branches {
+  foreach pin [dict get $branch measured] {
+    set split [string last / $pin]
+    set term [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+    dict set leaf_of $pin [[$term getNet] getName]
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set initial_means {}
 dict for {name branch} $branches {
-  dict set initial_means $name [branch_mean $name]
+  dict set initial_means $name [branch_arrival $name]
 }
 set ordered [lsort -real [dict values $initial_means]]
 set register_target [lindex $ordered [expr {int(0.9 * ([llength $ordered] - 1))}]]
@@ -214,12 +254,17 @@ foreach net [lrange [tree_nets $core_root] 1 end] {
 
 # The feed that reaches a point soonest, counting 0.8 ps a micron for a BUFx4
 # and its wire, and its arrival there.
-proc earliest_feed {x y} {
+proc earliest_feed {x y {max_distance ""}} {
   global feed_arrivals dbu
   set best ""
+  set best_reach ""
   dict for {feed arrival} $feed_arrivals {
     set box [driver_box $feed]
-    set reach [expr {$arrival + 0.8 * (abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]
+    set distance [expr {double(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / $dbu}]
+    if {$max_distance ne "" && $distance > $max_distance} {
+      continue
+    }
+    set reach [expr {$arrival + 0.8 * $distance}]
     if {$best eq "" || $reach < $best_reach} {
       set best $feed
       set best_reach $reach
@@ -290,7 +335,12 @@ proc grow {name {master ""} {location ""}} {
 # A gate whose registers arrive more than 5 ps after the 90th percentile of
 # the register branches is moved to an earlier net of the tree through a
 # BUFx4, so that a few far gates do not set the target for all. The BUFx4's
-# small input keeps the load on the earlier net low.
+# small input keeps the load on the earlier net low. Only nets whose driver
+# stands within 40 um of the gate serve: a BUFx4 on a longer wire is slower
+# against the rest of the tree at FF than at SS, where it is balanced (run
+# 010: two gates hung on the trunk's first net from 170 and 200 um away
+# arrived 70 ps apart at FF, and a shift path between them missed hold by
+# 9.6 ps).
 set wire_driver [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set moved 0
 dict for {name mean} $initial_means {
@@ -300,8 +350,8 @@ dict for {name mean} $initial_means {
     continue
   }
   set box [$gate getBBox]
-  lassign [earliest_feed [$box xMin] [$box yMin]] feed reach
-  if {$reach + 30.0 > [arrival_ps "[$gate getName]/CLK"] - ($mean - $register_target)} {
+  lassign [earliest_feed [$box xMin] [$box yMin] 40.0] feed reach
+  if {$feed eq "" || $reach + 30.0 > [arrival_ps "[$gate getName]/CLK"] - ($mean - $register_target)} {
     continue
   }
   set box [driver_box $feed]
@@ -346,7 +396,7 @@ while {1} {
   sta::worst_slack_cmd max
   set means {}
   dict for {name branch} $branches {
-    set mean [branch_mean $name]
+    set mean [branch_arrival $name]
     if {$mean ne ""} {
       dict set means $name $mean
     }
@@ -465,7 +515,7 @@ for {set trim_round 0} {$trim_round < 4 && [llength $ladder] > 0} {incr trim_rou
   set swapped  0
   set reverted 0
   dict for {name head} $trimmable {
-    set mean [branch_mean $name]
+    set mean [branch_arrival $name]
     if {[dict exists $pending $name]} {
       lassign [dict get $pending $name] old_master old_error
       dict unset pending $name

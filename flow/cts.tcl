@@ -159,6 +159,8 @@ puts [format "cts: trunk of %d buffers over %.1f um to (%.1f, %.1f) um" $segment
 # perimeter).
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_index 0
+set far_leaf   [expr {40 * $dbu}]
+set far_leaves 0
 foreach inst [$block getInsts] {
   if {![regexp {^ICG} [[$inst getMaster] getName]]} {
     continue
@@ -186,6 +188,17 @@ foreach inst [$block getInsts] {
   foreach group [split_by_location $terms [expr {min($count, [llength $terms])}]] {
     lassign $group centre members
     lassign $centre x y
+    # A group far from its gate would hang on a long wire from the gate,
+    # whose slew slows its buffer too. Its buffer stands halfway instead,
+    # which splits the wire between the gate and the buffer (development
+    # build of run 009: a group of two registers 91 um from its gate was
+    # the latest sink, 13 ps earlier with its buffer halfway).
+    set gate_box [$inst getBBox]
+    if {abs($x - [$gate_box xMin]) + abs($y - [$gate_box yMin]) > $far_leaf} {
+      set x [expr {($x + [$gate_box xMin]) / 2}]
+      set y [expr {($y + [$gate_box yMin]) / 2}]
+      incr far_leaves
+    }
     set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$leaf_index"]
     set net    [odb::dbNet_create $block "clock_leaf_net_$leaf_index"]
     $net setSigType CLOCK
@@ -200,7 +213,7 @@ foreach inst [$block getInsts] {
     incr leaf_index
   }
 }
-puts "cts: $leaf_index leaf buffers below the clock gates"
+puts "cts: $leaf_index leaf buffers below the clock gates, $far_leaves of them halfway to a group more than 40 um away"
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -235,6 +248,35 @@ if {$root_buffer eq "NULL"} {
   error "cts: no root buffer clkbuf_0_[$tap_net getName] below the trunk"
 }
 remove_buffers [$root_buffer getName]
+
+# The tree builder also moves the trunk's last buffer to the tap, which left
+# about 137 um of unbuffered wire from the buffer before it (92 ps of slew at
+# its input). The wire from that buffer to the farthest first branch of the
+# tree is fixed in length, wherever the last buffer stands, so it is put
+# halfway along it, which gives each of the two buffers half of the wire.
+# Placement estimate on the balanced tree of run 010: the register mean was
+# 15 ps earlier with the buffer halfway than at the tap, and within 2 ps of
+# that 15 um to either side.
+set last_trunk [$block findInst "clock_trunk_[expr {$segments - 1}]"]
+set prev_trunk [$block findInst "clock_trunk_[expr {$segments - 2}]"]
+set prev_box   [$prev_trunk getBBox]
+set far_x [$prev_box xMin]
+set far_y [$prev_box yMin]
+set far   0
+foreach term [$tap_net getITerms] {
+  if {![$term isInputSignal]} {
+    continue
+  }
+  set box [[$term getInst] getBBox]
+  set reach [expr {abs([$box xMin] - [$prev_box xMin]) + abs([$box yMin] - [$prev_box yMin])}]
+  if {$reach > $far} {
+    lassign [list $reach [$box xMin] [$box yMin]] far far_x far_y
+  }
+}
+$last_trunk setLocation [expr {([$prev_box xMin] + $far_x) / 2}] [expr {([$prev_box yMin] + $far_y) / 2}]
+$last_trunk setPlacementStatus PLACED
+puts [format "cts: last trunk buffer at (%.1f, %.1f) um, halfway to the farthest first branch %.1f um away" \
+  [expr {([$prev_box xMin] + $far_x) / 2.0 / $dbu}] [expr {([$prev_box yMin] + $far_y) / 2.0 / $dbu}] [expr {double($far) / $dbu}]]
 
 # The trunk and the tree above the clock gates are routed at twice the
 # spacing. Twice the width as well left about 160 rect-only markers on M4
