@@ -34,11 +34,26 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # scan enables themselves are constant in every mode, so their paths are
 # left out of this session's repair.
 # The kit's delay cells pad hold at a fraction of the area of buffer chains.
+#
+# Scan inputs get a margin of their own. A shift path from one flip-flop's
+# QN to the next one's SI is a short wire inside a leaf group, and most of
+# them sit just under the 15 ps of the other paths (run 010: 4,035 of the
+# 4,373 scan inputs below 15 ps were at 12 ps or more), so that margin put
+# a delay cell on nearly every link of every chain. From this stage to the
+# extracted final database of run 010, the scan inputs' hold slack at FF
+# changed by -0.3 ps at the median and by -4.4 ps at the 1st percentile;
+# the larger losses were on branches that hung on long wires, which
+# flow/balance.tcl no longer builds. 12 ps keeps 7 ps over the 1st
+# percentile.
+set si_hold_margin 12
+set si_pins [get_pins -hierarchical */SI]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_false_path -hold -to $si_pins
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+unset_path_exceptions -hold -to $si_pins
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -to [get_pins -hierarchical */SE]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin $si_hold_margin -max_buffer_percent 30
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
