@@ -30,10 +30,14 @@ all: place report
 
 # A stage runs again only when the content of its inputs has changed. Each
 # stamp holds the hashes of the inputs and keeps its date while they match.
+# The new hashes go to a file named after the shell's process, because the
+# own checks of make signoff run side by side and each one checks every
+# stamp (run 011: with one shared name, three checks stopped on a stamp that
+# another had just moved).
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 SYNTH_INPUTS     = $(RTL_FILES) flow/synth.tcl
