@@ -6,17 +6,17 @@ bwe,bench_chunk_latency_split_k2_cycles,13
 bwe,bench_chunk_latency_split_k3_cycles,18
 bwe,bench_scanline_chunks,6536
 bwe,bench_scanline_cycles,6535
-bwe,cell_area_um2,11437.5
+bwe,cell_area_um2,11321.9
 bwe,core_area_um2,38478.1
 bwe,cycles_per_chunk,0.999847
 bwe,die_area_um2,40327.6
 bwe,excepted_endpoints,2390
 bwe,exceptions,14
-bwe,hold_slack_ns,0.003635
+bwe,hold_slack_ns,0.004739
 bwe,max_delays_ns,13.443
 bwe,period_ns,0.943
-bwe,power_mw,162.826
-bwe,setup_slack_ns,0.023057
-bwe,synth_cells,75677
-bwe,timed_endpoints,51290
-bwe,wire_length_um,660035
+bwe,power_mw,164.006
+bwe,setup_slack_ns,0.011109
+bwe,synth_cells,76288
+bwe,timed_endpoints,52560
+bwe,wire_length_um,662800
