@@ -11,19 +11,19 @@ DMA and the AHB-Lite fabric connect at the west edge and the head formatter
 abuts the east edge. The block has its own power mesh on M8 and M9, whose
 M9 straps are its supply pins.
 
-The measured figures in this document come from run 008
-(``runs/008_release_check.rst``): release 1.1 (run 007, commit fc053ba,
-``runs/007_release.rst``) built again from a clean checkout at commit
-993244f, whose RTL, constraints and flow are those of fc053ba. Run 008
-repeated every figure of run 007 exactly, and its views, sign-off and own
+The measured figures in this document come from run 011
+(``runs/011_release.rst``): release 1.2, commit 431153a, built from a clean
+checkout, whose own scripts and recorded sign-off ran through ``make
+signoff`` at commit 4b6f206 on the same build. Its views, sign-off and own
 scripts are the ones read here. The RTL is the frozen RTL of commit d23a7b2
-with one change after freeze (commit f8cf55c), which opens the clock gates
-of the decompressor on registered state.
+with two changes after freeze: the clock gates of the decompressor open on
+registered state (commit f8cf55c), and the part count of the coordinate
+generator reads the size register where the size and tail tables agree
+(commit ebb70d4).
 
-Release 1.1 is not signed off. Its sign-off leaves the RTL match of one
-register open under a 'tool:' row, the own clock measurement misses the
-insertion delay limit, and a first chunk that the split rule divides misses
-the latency bound; section 9 lists them. Timing
+Release 1.2 passed its recorded sign-off (SIGNOFF PASS, 28 checks) and
+every own script. A first chunk that the split rule divides still misses
+the latency bound; section 9 lists it with the other open items. Timing
 that passes through a macro uses the macros' typical view, derated by 10%
 at every corner, and is marked as an estimate. So is every figure that
 rests on the macro power of the limits file.
@@ -33,20 +33,20 @@ The main figures are listed below.
 =========================  ==================================================  ========================================================
 Item                       Value                                               Source
 =========================  ==================================================  ========================================================
-Die                        296.352 x 136.08 um (40,327.6 um2)                  ``bwe.lef``, run 008
+Die                        296.352 x 136.08 um (40,327.6 um2)                  ``bwe.lef``, run 011
 Core                       292.032 x 131.76 um, 2.16 um inside every die edge  ``flow/floorplan.tcl``
-Signal pins                371 on M4, at the west and east edges               ``bwe.lef``, run 008
-Supply pins                ``VDD`` and ``VSS``, 27 M9 straps each              ``bwe.lef``, run 008
+Signal pins                371 on M4, at the west and east edges               ``bwe.lef``, run 011
+Supply pins                ``VDD`` and ``VSS``, 27 M9 straps each              ``bwe.lef``, run 011
 Routing layers             signals M2 to M7, clocks M4 to M7                   ``flow/floorplan.tcl``
 Power mesh                 M8 and M9, which carry no signal wire               ``flow/pdn.tcl``
 Clocks                     ``core_clk`` 943 ps, ``fabric_clk`` 2.5 ns          ``constraints/bwe_func.sdc``
-Standard cells             79,265, of them 5,071 hold delay cells              ``utilization.txt``, ``hold_classes_after.txt``, run 008
-Utilization                51.4% (cells, taps and macros in the core)          ``utilization.txt``, run 008
-Routing                    0 overflow, 0 markers after 6 iterations            ``grt.log``, ``drt.log``, run 008
-Macros                     18 ``fakeregfile_128x64``, 2 ``fakeram7_64x256``    ``6_final.def``, run 008
-Setup at SS, extracted     +23.1 ps                                            sign-off, run 008
-Hold at SS, TT and FF      +12.1, +9.1 and +3.6 ps                             sign-off, run 008
-Power, sustained workload  162.8 mW at TT (estimate)                           sign-off, run 008
+Standard cells             77,380, of them 2,323 hold cells                    sign-off and ``6_final.odb``, run 011
+Utilization                51.1% (cells, taps and macros in the core)          ``utilization.txt``, run 011
+Routing                    0 overflow, 0 markers after 9 iterations            ``grt.log``, ``drt.log``, run 011
+Macros                     18 ``fakeregfile_128x64``, 2 ``fakeram7_64x256``    ``6_final.def``, run 011
+Setup at SS, extracted     +11.1 ps                                            sign-off, run 011
+Hold at SS, TT and FF      +25.1, +14.6 and +4.7 ps                            sign-off, run 011
+Power, sustained workload  164.0 mW at TT (estimate)                           sign-off, run 011
 =========================  ==================================================  ========================================================
 
 2 Outline and Pins
@@ -59,7 +59,7 @@ The origin of the abstract is the southwest corner of the die. The core
 starts 2.16 um inside every die edge. The 20 macros sit flush with the
 north or south core edge, each with a halo of 2.16 um, as derived in the
 specification (section 16.2). Their places in die coordinates
-(``6_final.def`` of run 008) are listed below.
+(``6_final.def`` of run 011) are listed below.
 
 ================  ======  ==================  =================
 Macros            Count   x (um)              Edges
@@ -75,7 +75,7 @@ Output FIFO       2       285.832 to 294.192  north and south
 The pins are grouped by interface on the edge that faces each partner
 (``pin_constraints`` in ``flow/setup.tcl``). Within its region the pin
 placer sets every pin on an M4 track (``place_pins``). The regions and the
-pins that run 008 placed in them (``bwe.lef``) are listed below, with y
+pins that run 011 placed in them (``bwe.lef``) are listed below, with y
 measured from the south die edge to the centre of the pin.
 
 .. list-table::
@@ -104,23 +104,23 @@ measured from the south die edge to the centre of the pin.
      - west
      - 18
      - 61.24 to 74.84
-     - 61.26 to 74.80
+     - 73.16 to 74.80
      - both
    * - AHB-Lite, fabric clock and reset
      - west
      - 88
      - 74.84 to 136.08
-     - 104.94 to 135.28
+     - 107.82 to 135.28
      - ``fabric_clk``
    * - Pixel output
      - east
      - 133
      - 0 to 136.08
-     - 2.51 to 112.24
+     - 2.51 to 112.04
      - ``core_clk``
 
 The AHB group takes ``fabric_clk`` (y = 133.45 um) and ``fabric_rst_n``
-(y = 131.05 um), because its pattern includes every port whose name begins
+(y = 133.36 um), because its pattern includes every port whose name begins
 with ``fabric_``. Only ``core_clk`` (y = 7.98 um) and ``core_rst_n``
 (y = 8.08 um) enter at the southwest corner. Every signal pin is a
 0.084 x 0.024 um shape on M4 at the die edge.
@@ -130,9 +130,9 @@ with ``fabric_``. Only ``core_clk`` (y = 7.98 um) and ``core_rst_n``
 
 From south to north the west edge carries the core clock and reset, the
 band stream, the scan ports and the AHB port. The east edge carries the
-pixel port alone, with ``pix_ready`` (y = 54.16 um), ``pix_valid``
-(54.92 um) and ``pix_last`` (55.40 um) near its middle and
-``pix_line_req`` (79.31 um) and ``pix_line_ready`` (79.60 um) above them.
+pixel port alone, with ``pix_ready`` (y = 54.64 um), ``pix_valid``
+(54.92 um) and ``pix_last`` (55.79 um) near its middle and
+``pix_line_req`` (70.19 um) and ``pix_line_ready`` (70.38 um) above them.
 Inside an interface the pin placer assigns the bits to tracks for the
 shortest wires, not by bit index, so ``band_data[35]`` sits next to
 ``band_data[0]``. The pin placer runs again in every build, so the
@@ -142,57 +142,56 @@ location of every bit is taken from the ``bwe.lef`` that is handed off.
 ========
 
 ``core_clk`` enters at the southwest corner, next to the clock generator of
-the chip. A trunk of three BUFx12f carries it to the centre of the sinks in
-about 100 ps, and the tree reaches every sink through 5 to 12 levels
-(specification, section 16.6). The tree was measured by ``make
+the chip. A trunk of three buffers carries it towards the centre of the
+sinks in about 100 ps, and the tree reaches every sink through 6 to 13
+levels (specification, section 16.6). The tree was measured by ``make
 clock-tree`` (``scripts/clock_tree.tcl``, SS, extracted parasitics, late
-derate) on the final database of run 008, after the final stage's swaps.
-Its figures are listed below beside those of run 003.
+derate) on the final database of run 011, after the final stage's swaps.
+Its figures are listed below beside those of runs 003 and 008.
 
-======================================  ===================  ===================  =========
-Figure, SS                              Run 003              Run 008              Limit
-======================================  ===================  ===================  =========
-``core_clk`` sinks                      11,290 (38 macro)    11,290 (38 macro)    none
-``core_clk`` tree buffers               2,148                1,020                none
-``core_clk`` insertion delay, latest    509.6 ps             360.7 ps             350 ps
-``core_clk`` earliest and mean          426.7 and 477.1 ps   280.8 and 335.6 ps   none
-``core_clk`` skew                       82.9 ps              79.9 ps              80 ps
-Macro clock pins (estimate)             456.3 to 494.4 ps    280.8 to 311.2 ps    none
-``fabric_clk`` sinks                    384                  384                  none
-``fabric_clk`` latest and skew          251.6 and 140.3 ps   181.4 and 101.8 ps   none
-======================================  ===================  ===================  =========
+======================================  ===================  ===================  ===================  =========
+Figure, SS                              Run 003              Run 008              Run 011              Limit
+======================================  ===================  ===================  ===================  =========
+``core_clk`` sinks                      11,290 (38 macro)    11,290 (38 macro)    11,604 (38 macro)    none
+``core_clk`` tree buffers               2,148                1,020                1,315                none
+``core_clk`` insertion delay, latest    509.6 ps             360.7 ps             342.6 ps             350 ps
+``core_clk`` earliest and mean          426.7 and 477.1 ps   280.8 and 335.6 ps   265.6 and 328.3 ps   none
+``core_clk`` skew                       82.9 ps              79.9 ps              77.0 ps              80 ps
+Macro clock pins (estimate)             456.3 to 494.4 ps    280.8 to 311.2 ps    265.6 to 310.3 ps    none
+``fabric_clk`` sinks                    384                  384                  384                  none
+``fabric_clk`` latest and skew          251.6 and 140.3 ps   181.4 and 101.8 ps   166.7 and 85.7 ps    none
+======================================  ===================  ===================  ===================  =========
 
-The insertion delay misses its limit by 10.7 ps (section 9). The macro
-clock pins count in both figures, and their load comes from the typical
-macro view. The tree stage aims the macros 30 ps ahead of the registers;
-the final stage then steps the clock chain buffers of every macro that
-arrives more than 72 ps before the latest register to slower flavors (6
-clock chain buffers in run 008, as in run 007, ``final_swap.log``), which
-brought the skew from 113.9 ps (run 004, before the swaps) to 79.9 ps. The
-sign-off measures the clock pin slew at TT at 47.0 ps at most (limit
-60 ps).
+Both limits are met in run 011, the skew by 3.0 ps. The macro clock pins
+count in both figures, and their load comes from the typical macro view.
+The tree stage aims the macros 30 ps ahead of the registers; the final
+stage then steps the clock chain buffers of every macro that arrives more
+than 72 ps before the latest register, by its own measure, to slower
+flavors (one buffer in run 011, ``final_swap.log``). The earliest sink is
+a macro clock pin, so the macros set the skew. The sign-off measures the
+clock pin slew at TT at 50.2 ps at most (limit 60 ps).
 
 The port budgets of section 4 count from the mean clock arrival at the
-registers that connect to ports. The sign-off of run 008 measured it, for
+registers that connect to ports. The sign-off of run 011 measured it, for
 the ``func`` mode, as listed below.
 
 ==============  ========  ========  ========
 Mean arrival    SS        TT        FF
 ==============  ========  ========  ========
-``core_clk``    310.9 ps  250.4 ps  219.5 ps
-``fabric_clk``  134.6 ps  102.3 ps  86.0 ps
+``core_clk``    304.9 ps  242.6 ps  209.8 ps
+``fabric_clk``  139.6 ps  105.1 ps  87.6 ps
 ==============  ========  ========  ========
 
 The timing views carry the clock insertion of each clock as a clock tree
 arc. The level above balances its clock to the block with these arcs,
 which are listed below for the rising edge from the Liberty views of run
-008 (``min_clock_tree_path`` and ``max_clock_tree_path``).
+011 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 =======================  ========  ========  ========  ========
-Clock tree arc, run 008  SS min    SS max    FF min    FF max
+Clock tree arc, run 011  SS min    SS max    FF min    FF max
 =======================  ========  ========  ========  ========
-``core_clk``             251.2 ps  333.8 ps  160.9 ps  240.4 ps
-``fabric_clk``           50.0 ps   150.0 ps  36.9 ps   100.7 ps
+``core_clk``             240.3 ps  316.6 ps  153.8 ps  229.5 ps
+``fabric_clk``           50.3 ps   134.8 ps  37.0 ps   90.2 ps
 =======================  ========  ========  ========  ========
 
 The written SDC views tie every budget to a reference register of the
@@ -242,13 +241,13 @@ In the ``shift`` mode (``constraints/bwe_shift.sdc``) both clocks run at
 10 ns, every port has a budget of 3,000 ps on its own domain's clock, and
 ``scan_en``, ``scan_mode`` and ``core_rst_n`` are held at 1.
 
-The scan stage of run 008 builds the ``scan_en`` fan-out as a tree by
-location (specification, section 15). It has 389 BUFx4 at level 1, 30
-BUFx8 at level 2 and 4 BUFx12 on the spine, and drives the enables of
-11,614 scan flops and 253 clock gates (``scan.txt``). On the routed
+The scan stage of run 011 builds the ``scan_en`` fan-out as a tree by
+location (specification, section 15). It has 404 BUFx4 at level 1, 32
+BUFx8 at level 2 and 4 BUFx12 on the spine, and drives 12,188 test
+enables of scan flops and clock gates (``scan.txt``). On the routed
 database at SS with extracted parasitics, its insertion delay runs from
-188.4 to 525.8 ps after the port buffer and its worst slew at an enable
-pin is 207.7 ps (``scan_enable.txt``).
+219.7 to 471.3 ps after the port buffer and its worst slew at an enable
+pin is 154.7 ps (``scan_enable.txt``).
 
 The pixel port's ``pix_ready`` reaches the read enable of the FIFO macros,
 so its setup arc in the timing views is an estimate.
@@ -333,7 +332,7 @@ specification (section 7.4).
 
 ``VDD`` and ``VSS`` are each 27 vertical straps on M9, 1.6 um wide at a
 pitch of 10.8 um, from y = 2.151 um to 133.929 um (``VDD``) and to
-134.56 um (``VSS``), as written in ``bwe.lef`` of run 008. The first
+134.56 um (``VSS``), as written in ``bwe.lef`` of run 011. The first
 ``VSS`` strap is at x = 3.36 um and the first ``VDD`` strap at
 x = 6.56 um. The level above connects its grid to every strap on M9.
 Inside the block the straps feed an M8 mesh of the same pitch, M7 straps
@@ -343,45 +342,45 @@ at 21.6 um, M5 and M6 straps at 5.4 um, and the M1 and M2 rails
 6.2 Power at the sustained workload
 -----------------------------------
 
-The sign-off of run 008 computed power at TT from the activity of the
-workload run of the bench on its final netlist (8,540 ns, 1,390.6 nJ). The
+The sign-off of run 011 computed power at TT from the activity of the
+workload run of the bench on its final netlist (8,540 ns, 1,400.7 nJ). The
 macro share is the macros' typical Liberty power plus the fixed 1.2 mW for
 each ``fakeregfile_128x64`` and 2.5 mW for each ``fakeram7_64x256`` of
 ``signoff/bwe.limits.toml``, so every figure below is an estimate. Run 003,
 with 93,443 cells and the stock tree, had 166.3 mW.
 
 ====================  ========
-Group, run 008        Power
+Group, run 011        Power
 ====================  ========
 Macros                137.6 mW
-Clock network         8.9 mW
-Sequential            9.5 mW
-Combinational         6.8 mW
-Total                 162.8 mW
+Clock network         9.9 mW
+Sequential            9.8 mW
+Combinational         6.7 mW
+Total                 164.0 mW
 Of it leakage         2.8 mW
 ====================  ========
 
-At the 0.70 V typical supply the block draws about 233 mA, or 8.6 mA for
+At the 0.70 V typical supply the block draws about 234 mA, or 8.7 mA for
 each strap of a rail.
 
 6.3 Static IR drop
 ------------------
 
 Static IR drop must be at most 3% for each rail at the 0.70 V typical
-supply, which is 21 mV. The sign-off of run 008 fed both nets at their M9
+supply, which is 21 mV. The sign-off of run 011 fed both nets at their M9
 pins and found the drops listed below. They rest on the power of section
 6.2 and are estimates.
 
 ====  ==============  ==========================================  ====================
-Rail  Drop, run 008   Worst point, run 008                        Left for level above
+Rail  Drop, run 011   Worst point, run 011                        Left for level above
 ====  ==============  ==========================================  ====================
-VDD   2.64%, 18.5 mV  M1 rail at (155.1, 132.0 um)                0.36%, 2.5 mV
-VSS   2.22%, 15.5 mV  M1 rail at (155.1, 132.3 um)                0.78%, 5.5 mV
+VDD   2.76%, 19.3 mV  M1 rail at (155.1, 132.0 um)                0.24%, 1.7 mV
+VSS   2.33%, 16.3 mV  M1 rail at (155.0, 132.3 um)                0.67%, 4.7 mV
 ====  ==============  ==========================================  ====================
 
 Both worst points lie near the north edge above the row buffer macros, in
 the middle of the die, where run 003 had its worst point too (2.29% and
-2.19%). The block takes 2.64% of the 3% from its pins down. If the 3% is to
+2.19%). The block takes 2.76% of the 3% from its pins down. If the 3% is to
 hold from the chip supply to the cells, the grid of the level above may
 drop at most the remainder between its supply and the M9 straps at the
 block's current.
@@ -392,7 +391,7 @@ block's current.
 ``bwe.lef`` is written from the final database by ``flow/views.tcl``
 (``write_abstract_lef -bloat_occupied_layers``). Every layer that the block
 uses is obstructed as a whole, so the level above can neither route over
-the block nor pass its own mesh across it. The abstract of run 008 is
+the block nor pass its own mesh across it. The abstract of run 011 is
 listed below.
 
 =================  ==========================================================
@@ -400,7 +399,7 @@ Item               Content
 =================  ==========================================================
 Size               296.352 x 136.08 um, class BLOCK
 Obstructions       M1 to M9 and the six threshold layers, one rectangle from
-                   x = 0 to 296.352 um and y = 0.796 to 135.288 um each
+                   x = 0 to 296.352 um and y = 0.337 to 135.288 um each
 Signal pins        371 on M4, at x = 0 (west) and x = 296.352 um (east)
 Supply pins        ``VDD``, ``VSS`` on M9 (section 6.1)
 =================  ==========================================================
@@ -409,7 +408,7 @@ Inside the block, signals are routed on M2 to M7 and clocks on M4 to M7
 (``set_routing_layers`` in ``flow/floorplan.tcl``), and M8 and M9 carry the
 power mesh only. The obstruction on M8 and M9 follows from that mesh, and
 the level above reaches the block's supply only at the M9 pins. The strips
-of 0.80 um along the south edge and 0.79 um along the north edge are not
+of 0.34 um along the south edge and 0.79 um along the north edge are not
 obstructed. ``core_clk`` and ``fabric_clk`` are marked ``USE SIGNAL`` like
 every other pin.
 
@@ -418,7 +417,7 @@ every other pin.
 
 ``make views`` (``mk/views.mk``) writes every view from the final database
 ``build/bwe/6_final.odb`` and its GDS into ``build/bwe/views``, and rebuilds
-first any flow stage whose inputs have changed. The views of run 008 are
+first any flow stage whose inputs have changed. The views of run 011 are
 written from its final database, after the final stage's swaps. Every view but the GDS and the SPEF names ``flow/views.tcl`` as
 its generator on its first line. ``make views-check`` reads every view back
 and fails on any warning. The views are listed below with the way to read
@@ -459,31 +458,29 @@ them.
        tied to their reference pins
      - ``read_sdc`` after the netlist and the SPEF
 
-``make views-check`` read back the views of run 008 as listed below
+``make views-check`` read back the views of run 011 as listed below
 (``build/bwe/views/logs``). ``make views-check-bad`` makes a bad copy of
 each kind of view (a LEF pin removed, a port renamed in the FF Liberty and
 in the netlist, a second top cell in the GDS) and requires the read-back to
-reject each; on the views of run 008 it rejected all four.
+reject each; on the views of run 011 it rejected all four.
 
 =================  ==========================================================================
-Check, run 008     Result
+Check, run 011     Result
 =================  ==========================================================================
 ``check_lef``      296.352 x 136.08 um, 371 signal pins, obstructions on M1 to M9 and the threshold layers
-``check_lib``      382 pins and buses, 176 clock arcs, FF arcs a median of 0.652 of SS
-``check_lib``      ``core_clk`` tree arc 333.8 ps at SS and 240.4 ps at FF
-``check_netlist``  79,285 instances, 371 ports as in ``bwe.lef``, parasitics on every loaded net
-``check_netlist``  ``bwe_func.sdc``, setup +23.1 ps and hold +12.1 ps at SS; ``bwe_shift.sdc`` read
+``check_lib``      382 pins and buses, 176 clock arcs, FF arcs a median of 0.645 of SS
+``check_lib``      ``core_clk`` tree arc 316.6 ps at SS and 229.5 ps at FF
+``check_netlist``  77,400 instances, 371 ports as in ``bwe.lef``, parasitics on every loaded net
+``check_netlist``  ``bwe_func.sdc``, setup +11.1 ps and hold +25.1 ps at SS; ``bwe_shift.sdc`` read
 ``check_gds``      one top cell ``bwe`` of 296.352 x 136.080 um inside the abstract's outline
 =================  ==========================================================================
 
 9 Open Items
 ============
 
-Release 1.1 (run 007, commit fc053ba, rebuilt as run 008 at commit
-993244f) is not signed off: its recorded sign-off ended in SIGNOFF OPEN
-with the RTL match open under a 'tool:' row, and the release check, which
-allows nothing open, in SIGNOFF FAIL. The items that fail or stay open are
-listed below, each in ``signoff/pending`` or in the README.
+Release 1.2 (run 011, commit 431153a) passed its recorded sign-off and
+every own script; the result of its release check is in the README. The
+items that stay open are listed below; ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -492,25 +489,17 @@ listed below, each in ``signoff/pending`` or in the README.
    * - Item
      - Figure
      - Limit
-   * - RTL match of ``u_coordgen.part_count[0]`` (rtl)
-     - Run 008, sign-off: synthesis merged ``u_coordgen.part_tail[0]`` into
-       ``part_size[0]``, and the check cannot decide the register that
-       reads it. Held as a limitation of the check; ``make retimed-merge``
-       proves the merge on the RTL, and the gate-level bench passes on the
-       final netlist.
-     - proved or matched
-   * - ``core_clk`` insertion delay at SS
-     - Run 008, ``make clock-tree`` on the final database: 360.7 ps. The
-       latest registers sit behind the trunk, five tree levels, the gate
-       and its leaf buffer, all SLVT, so no chain is left to remove.
-     - 350 ps
    * - Latency of a split first chunk
      - At 24 lanes a first chunk split at level 1, 2 or 3 takes 10, 13 or
        18 cycles to the port, measured by the bench run split_first
        (specification, sections 3 and 17; sign-off figures
        ``bench_chunk_latency_split_k1_cycles`` to ``_k3_cycles`` of run
-       008).
+       011).
      - 10 cycles
+   * - ``core_clk`` skew at SS
+     - Run 011, ``make clock-tree``: 77.0 ps, 3.0 ps under the limit. The
+       earliest sinks are the macro clock pins (265.6 ps).
+     - 80 ps
    * - Repair on the routed database
      - ``make eco`` (``flow/eco.tcl``) stays outside the hand-off chain: on
        the run-003 database it left 93 DRC markers beside the wires that it
@@ -518,17 +507,17 @@ listed below, each in ``signoff/pending`` or in the README.
        the early macro clocks instead.
      - none
    * - Standard cells
-     - Run 008: 75,677 synthesized and 79,265 routed, 5,071 of them hold
-       delay cells from the repair after the tree (5,110 hold cells in the
-       final database of run 007, as counted for its layout picture)
+     - Run 011: 76,288 synthesized and 77,380 placed, 2,323 of them hold
+       cells (release 1.1: 5,110). Keeping every register of the RTL costs
+       319 flip-flops.
      - about 50,000 planned
    * - Surviving mutants
-     - Sign-off of run 008: 28 of 30 and 19 of 20 in control logic caught.
+     - Sign-off of run 011: 28 of 30 and 19 of 20 in control logic caught.
        No legal port sequence shows the three survivors.
      - 26 of 30 and 14 of 20
 
-The items that run 003 missed and run 008 meets are listed below with the
-figures of both sign-off runs.
+The items that run 003 missed and release 1.2 meets are listed below with
+the figures of both sign-off runs and of the own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -536,19 +525,22 @@ figures of both sign-off runs.
 
    * - Item
      - Run 003
-     - Run 008
+     - Run 011
    * - Setup at SS, limit 0 ps
      - -56.2 ps on 8 of 25,333 endpoints
-     - +23.1 ps
+     - +11.1 ps
    * - Hold at SS, TT and FF, limit 0 ps
      - -4.8, -1.4 and -3.4 ps
-     - +12.1, +9.1 and +3.6 ps
+     - +25.1, +14.6 and +4.7 ps
    * - Clock pin slew at TT, limit 60 ps
      - 94.4 ps on 17 of 11,636 register clock pins
-     - 47.0 ps
+     - 50.2 ps
    * - Slew at the scan enable pins, limit 320 ps
      - 0.419 ns on 1,184 pins
-     - 207.7 ps at SS (``make scan-enable``)
+     - 154.7 ps at SS (``make scan-enable``)
+   * - ``core_clk`` insertion delay at SS, limit 350 ps (``make clock-tree``)
+     - 509.6 ps
+     - 342.6 ps
    * - ``core_clk`` skew at SS, limit 80 ps (``make clock-tree``)
      - 82.9 ps
-     - 79.9 ps
+     - 77.0 ps

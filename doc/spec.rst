@@ -1262,6 +1262,47 @@ from the pin behind the trunk (about 100 ps), five levels of the tree, the
 gate and its leaf buffer, all SLVT, so the insertion limit is missed by
 about 11 ps with no chain left to remove.
 
+Release 1.2 (run 011, commit 431153a) meets both limits. The stage
+arrivals of the latest sinks showed three causes that the earlier trees
+shared, and a fourth came from run 010 (``runs/009_development.rst``,
+``runs/010_release_attempt.rst``):
+
+* The balance chains grew one LVT BUFx4 (about 35 ps) at a time, so a
+  branch could land up to half a step after the target; the latest 1% of
+  the sinks all sat behind such a buffer. Each chain's head now takes the
+  drive and flavor (BUFx4 to BUFx6f, SLVT to RVT, 15 to 35 ps) that lands
+  its branch nearest the target and at most 2 ps after it, and a branch is
+  balanced on the mean of its latest leaf group less 5 ps where that is
+  later than its mean.
+* The tree builder rooted its tree in a buffer of fanout two beside the
+  trunk, and moved the trunk's last buffer to the tap at the end of a
+  137 um wire. The root buffer is removed, and the last trunk buffer stands
+  halfway between the buffer before it and the farthest first branch.
+* A leaf group 91 um from its gate hung on the gate's long wire; a leaf
+  buffer whose group lies more than 40 um from the gate now stands halfway.
+* Gates moved to earlier nets hung on BUFx4 wires of up to 200 um from the
+  trunk's first net; balanced at SS, two of them came 70 ps apart at FF,
+  and a shift path between them missed hold. A gate now moves only to a
+  net whose driver is within 40 um.
+
+==============================  ==============  ==============  ==========
+Figure (``make clock-tree``)    Run 007         Run 011         Limit
+==============================  ==============  ==============  ==========
+Buffers in the tree             1,020           1,315           none
+Levels, port to sink            5 to 12         6 to 13         none
+Macro clock pins                280.8 to 311.2  265.6 to 310.3  none
+Mean of all sinks               335.6 ps        328.3 ps        none
+Insertion delay                 360.7 ps        342.6 ps        350 ps
+Skew                            79.9 ps         77.0 ps         80 ps
+``fabric_clk`` skew             101.8 ps        85.7 ps         none
+==============================  ==============  ==============  ==========
+
+At the tree stage, with placement parasitics, the tree of run 011 was
+estimated at 354.6 ps of insertion and 345.8 ps of mean arrival; the
+extracted final database gave 342.6 and 328.3 ps, which agrees with run
+010 (a mean 21 ps below its estimate). The skew still comes from the
+macros, aimed 30 ps ahead of the registers, and passes by 3 ps.
+
 16.7 Power grid and IR drop
 ---------------------------
 
@@ -1387,7 +1428,12 @@ Mutants            28 of 30 caught, and 19 of 20 in control logic
 
 The sign-off of run 008 (release 1.1 rebuilt at commit 993244f, with the
 bench run split_first) measured 99.51% of the lines (1,021 of 1,026),
-98.14% of the branches (317 of 323) and the same mutant figures.
+98.14% of the branches (317 of 323) and the same mutant figures. The
+sign-off of run 011 (release 1.2, whose part stage builds no count or tail
+register at 24 lanes) measured 99.51% of the lines (1,018 of 1,023),
+98.13% of the branches (315 of 321), the same mutant figures and the same
+three survivors, and the bench's split-first latencies of 10, 13 and 18
+cycles at split levels 1 to 3.
 
 No legal port sequence shows the three surviving mutants. They are the core
 reset condition of ``window_pending_q`` in ``bwe_cdc``, the enable of a

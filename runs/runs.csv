@@ -23,3 +23,9 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 007a,fc053ba,24,550,global route with repair and a 30% slew margin (release 1.1),+20.1,,+10.2,0,,,,,007_release.rst
 007b,fc053ba,24,550,detailed route and final stage (release 1.1; sign-off),+23.1,0,+3.6,0,0,79265,11437.5,51.4,007_release.rst
 008,993244f,24,550,rebuild of release 1.1 from a clean checkout; release check (SIGNOFF FAIL on rtl only),+23.1,0,+3.6,0,0,79265,11437.5,51.4,008_release_check.rst
+009a,66ee59b,24,550,RTL match trials: RTL change alone FAIL (72 registers and 21 macro inputs); with every register kept PASS,,,,,,,,,009_development.rst
+009b,235ca4a,24,550,tree stage on the development build: insertion estimate 366.9 -> 336.0 ps; 5069 -> 4973 hold cells,+10.5,,+11.2,,,,,,009_development.rst
+009c,6cfcd27,24,550,tree stage on the release netlist: insertion estimate 364.8 -> 342.0 ps; 2001 hold cells with a 10 ps scan margin,+5.6,,+6.0,,,,,,009_development.rst
+010,b5e1a0e,24,550,first release build of 1.2: hold at FF -9.6 ps after routing stopped the final stage,+6.2,,-9.6,0,0,,,,010_release_attempt.rst
+011a,431153a,24,550,global route with repair (release 1.2),+20.8,,+10.1,0,,,,,011_release.rst
+011b,431153a,24,550,detailed route and final stage (release 1.2; sign-off PASS),+11.1,0,+4.7,0,0,77380,11321.9,51.1,011_release.rst

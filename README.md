@@ -10,10 +10,10 @@ loads the mesh and panel geometry over AHB-Lite. The block is hardened flat
 in ASAP7 at 943 ps (1.06 GHz) as the level `bwe`, with 20 SRAM macros and
 `LANES` = 24 smoothing lanes.
 
-![Final layout, release 1.1 (run 007)](doc/bwe_routed.png)
+![Final layout, release 1.2 (run 011)](doc/bwe_routed.png)
 
-The picture shows the final database of release 1.1 (run 007, commit
-fc053ba) with one color for each unit. Cells that synthesis renamed take
+The picture shows the final database of release 1.2 (run 011, commit
+431153a) with one color for each unit. Cells that synthesis renamed take
 their unit from the synthesis unit map, clones of a clock gate take the
 gate's unit, and repair buffers the unit of the cell that drives them. SRAM
 macros are grey; clock tree, hold and port buffers have colors of their own
@@ -26,96 +26,105 @@ the bus plan is [doc/bus_plan.rst](doc/bus_plan.rst), and the design review
 table is [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit fc053ba, built from a clean checkout into an empty
-build folder by `make signoff SIGNOFF_FLAGS=--record` (run 007,
-[runs/007_release.rst](runs/007_release.rst)). Its one change to the flow
-of release 1.0 (run 005, commit 87a7064) is the repair after global
-routing, which now works 30% below the slew limit.
+Release 1.2 is commit 431153a, built from a clean checkout into an empty
+build folder by `make signoff SIGNOFF_FLAGS=--record` (run 011,
+[runs/011_release.rst](runs/011_release.rst)). In that build the sign-off
+command ended in SIGNOFF PASS, and three own scripts stopped on a race
+between the content stamps of the parallel own checks. Commit 4b6f206
+fixes only that Makefile rule; `make signoff SIGNOFF_FLAGS=--record` then
+ran again on the same build folder, rebuilt no stage, and passed: every own
+script passed and the sign-off ended in
+`SIGNOFF PASS bwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+Its record, `runs/signoff.csv`, is commit 70e0718.
 
-**Release 1.1 is not signed off.** The recorded sign-off of run 007 ended
-in SIGNOFF FAIL for `bwe` (both modes): 26 checks passed, rtl is open, and
-electrical failed only on its pending row from run 005, since every slew
-and capacitance item passed (worst slew 0.280 ns at SS against 0.32 ns);
-that row is now removed. The release check on that build gave no
-result, because the machine stopped while it ran. Run 008
-([runs/008_release_check.rst](runs/008_release_check.rst)) built commit
-993244f (the flow of fc053ba with the bench run split_first) again from a
-clean checkout, repeated every figure of run 007, recorded the four
-split-first latency figures (commit 0daa0a6), and ran
-`signoff run signoff/bwe.toml --release`, which ended in SIGNOFF FAIL: 28
-checks passed and rtl failed, since a release allows nothing open. The
-release bars that are not met, and why:
+**Release 1.2 is signed off.** The release check,
+`signoff run signoff/bwe.toml --release`, ran on the same build at commit
+70e0718 and ended in
+`SIGNOFF PASS bwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+(record included). Every own script of `make signoff` passed, among them
+`make clock-tree` (insertion 342.6 ps, skew 77.0 ps). `signoff/pending` is
+empty. What stays open beyond the sign-off is listed under "Closed and
+open" below.
 
-- **RTL match** (`rtl`): synthesis merged `u_coordgen.part_tail[0]` into
-  `part_size[0]`, since both load equal table bits at 24 lanes, and the
-  check cannot decide `u_coordgen.part_count[0]`, which reads it: from
-  unmatched start states the next states differ, and with the register
-  listed as retimed its random cycles never open that stage's clock gate.
-  It is held as a limitation of the check (a 'tool:' row in
-  `signoff/pending`). `make retimed-merge` stands in: it proves by
-  induction on the RTL that `part_tail[0]` stays equal to `part_size[0]`
-  once they agree, as they do from the first load (and fails at LANES =
-  29, where the tables differ), and the sign-off's gate-level bench passes
-  on the final netlist.
-- **Clock insertion delay** (own script `make clock-tree`): 360.7 ps
-  against 350 ps, after three structurally different trees (doc/spec.rst,
-  section 16.6). Skew is 79.9 ps against 80 ps and passes.
-- **Chunk latency of a split first chunk**: 13 and 18 cycles at split
-  levels 2 and 3 against the 10-cycle bound, measured by the bench run
-  split_first (doc/spec.rst, sections 3 and 17). The sign-off's bench
-  figure, taken on unsplit chunks, is 9 cycles and passes.
+Against release 1.1 (run 007, commit fc053ba) release 1.2 changes:
 
-Commits after fc053ba add the bench run split_first (commits 8da61b2 and
-d6e564b), the records of runs 007 and 008 and documents; none changes the
-RTL, constraints or flow. The figures below are those of run 007, which
-run 008 repeated; doc/integration.rst reads the build of run 008.
+- **RTL match closed at its cause.** Yosys's `opt_merge` had merged
+  registers whose equality holds only by induction, such as
+  `u_coordgen.part_tail[0]` into `part_size[0]`, and the rtl check, which
+  compares from matching start states, could not pair them. Synthesis now
+  keeps every RTL register apart (`flow/synth.tcl`, at a cost of 319
+  flip-flops), and the part count of the coordinate generator reads the
+  size register where the size and tail tables agree, decided at
+  elaboration (an RTL change after freeze whose reason is the rtl report).
+  The rtl check passes with no `[[retimed]]` entry; its 'tool:' row and
+  `make retimed-merge` are removed ([runs/009_development.rst](runs/009_development.rst)).
+- **Clock tree within its limits.** The tree builder's root buffer is
+  removed, the trunk's last buffer stands halfway to the farthest first
+  branch, far leaf groups get their buffer halfway to their gate, each
+  balance chain ends in the buffer drive and flavor that lands its branch
+  nearest the target, branches are balanced on their latest leaf group,
+  and late gates move only to nets within 40 um. `make clock-tree`:
+  insertion 342.6 ps (was 360.7 ps) and skew 77.0 ps (was 79.9 ps) against
+  350 and 80 ps.
+- **Hold cells 2,323 instead of 5,110.** Scan inputs are repaired to a
+  12 ps margin, other endpoints to 15 ps as before; 4,035 scan links sat
+  between 12 and 15 ps and each took a delay cell
+  ([runs/010_release_attempt.rst](runs/010_release_attempt.rst)).
 
-Run 007's records are [runs/007_release.rst](runs/007_release.rst),
-`runs/signoff.csv` (written by `--record`) and short excerpts of its
-timing, clock, IR and slew reports in [runs/007_reports/](runs/007_reports/).
-`runs/signoff.csv` now holds the record of run 008 (commit 0daa0a6), which
-equals run 007's but for the four split-first figures that it adds.
-Release 1.0 (run 005) is recorded in [runs/005_release.rst](runs/005_release.rst).
+Run 010, the first build of these changes, stopped in the final stage on
+-9.6 ps of hold at FF between two gates hung on 170 and 200 um clock wires;
+the 40 um limit on moves removes that cause. Release 1.1 is recorded in
+[runs/007_release.rst](runs/007_release.rst) and
+[runs/008_release_check.rst](runs/008_release_check.rst), release 1.0 in
+[runs/005_release.rst](runs/005_release.rst). Short excerpts of the timing,
+clock, IR and slew reports of run 011 are in
+[runs/011_reports/](runs/011_reports/).
 
 ## RTL freeze
 
-The RTL was frozen at commit d23a7b2 with `LANES` = 24. One change followed
-with a report as its reason (commit f8cf55c, doc/spec.rst section 2.3): the
-decompressor's clock gates open on registered state instead of straight from
-the `band_valid` port. The outline is fixed in `flow/floorplan.tcl`: core
+The RTL was frozen at commit d23a7b2 with `LANES` = 24. Two changes followed,
+each with a report as its reason: the decompressor's clock gates open on
+registered state instead of straight from the `band_valid` port (commit
+f8cf55c, doc/spec.rst section 2.3), and the coordinate generator's part
+count reads the size register in every bit where the size and tail tables
+agree, so that the part stage holds no register that always equals another
+(commit ebb70d4, the rtl report of releases 1.0 and 1.1). The outline is fixed in `flow/floorplan.tcl`: core
 292.03 x 131.76 um (38,478.1 um2) and die 296.35 x 136.08 um (40,327.6 um2).
 
 ## Targets and results
 
 Each target is set against its measured figure, from the run and commit
-named beside it. Run 007 is the release build of commit fc053ba.
+named beside it. Run 011 is the release build of commit 431153a; its
+sign-off and own scripts ran through `make signoff` at commit 4b6f206 on
+that build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, extracted | >= 0 ps | +23.1 ps (TT +156.3, FF +210.6) | sign-off, run 007, fc053ba |
-| Hold at SS, TT and FF | >= 0 ps | +12.1, +9.1 and +3.6 ps | sign-off, run 007, fc053ba |
-| Clock insertion delay at SS, all core_clk sinks | <= 350 ps | **360.7 ps** (missed) | make clock-tree, run 007, fc053ba |
-| Clock skew at SS, all core_clk sinks | <= 80 ps | 79.9 ps | make clock-tree, run 007, fc053ba |
-| Clock pin slew at TT | <= 60 ps | 47.0 ps | sign-off, run 007, fc053ba |
-| Slew at every pin | <= 320 ps | 280 ps at SS (`_124617_/B1`), no pin over | sign-off, run 007, fc053ba |
-| Slew at the scan enable pins, SS | <= 320 ps | 207.7 ps | make scan-enable, run 007, fc053ba |
-| Static IR drop | <= 3% per rail | VDD 2.64% (18.5 mV), VSS 2.22% (15.5 mV), at 162.8 mW; macro power an estimate | sign-off, run 007, fc053ba |
-| DRC and LVS | no marker beyond a stock block's | pass | sign-off, run 007, fc053ba |
-| Routing | no overflow, no marker | 0 overflow, 0 markers after 6 iterations | run 007, fc053ba |
-| Cycles per chunk, sustained workload | <= 1.01 | 6,535 / 6,536 = 0.9998 | sign-off bench, run 007, fc053ba |
-| Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles; **13 and 18** with a first chunk split at level 2 and 3 (missed) | sign-off bench, run 007, fc053ba; bench run split_first, d6e564b |
+| Setup at SS, extracted | >= 0 ps | +11.1 ps (TT +152.4, FF +209.0) | sign-off, run 011, 431153a |
+| Hold at SS, TT and FF | >= 0 ps | +25.1, +14.6 and +4.7 ps | sign-off, run 011, 431153a |
+| Clock insertion delay at SS, all core_clk sinks | <= 350 ps | 342.6 ps | make clock-tree, run 011, 431153a |
+| Clock skew at SS, all core_clk sinks | <= 80 ps | 77.0 ps | make clock-tree, run 011, 431153a |
+| Clock pin slew at TT | <= 60 ps | 50.2 ps | sign-off, run 011, 431153a |
+| Slew at every pin | <= 320 ps | 291 ps at SS (`_099883_/A1`), no pin over | sign-off, run 011, 431153a |
+| Slew at the scan enable pins, SS | <= 320 ps | 154.7 ps | make scan-enable, run 011, 431153a |
+| Static IR drop | <= 3% per rail | VDD 2.76% (19.3 mV), VSS 2.33% (16.3 mV), at 164.0 mW; macro power an estimate | sign-off, run 011, 431153a |
+| DRC and LVS | no marker beyond a stock block's | pass | sign-off, run 011, 431153a |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after 9 iterations | run 011, 431153a |
+| RTL match | every register matched | 6 of 6 items, no `[[retimed]]` entry | sign-off, run 011, 431153a |
+| Cycles per chunk, sustained workload | <= 1.01 | 6,535 / 6,536 = 0.9998 | sign-off bench, run 011, 431153a |
+| Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles; **13 and 18** with a first chunk split at level 2 and 3 (missed) | sign-off bench, run 011, 431153a |
 | LANES | 24 to 32, nearest 50,000 cells | 24 | run 001, 06ceb2e |
-| Standard cells | about 50,000 | 75,677 synthesized, 79,265 routed (5,110 of them hold cells) | run 007, fc053ba |
-| SRAM macros | 20 | 18 fakeregfile_128x64, 2 fakeram7_64x256 | run 007, fc053ba |
-| Outline | die at most 40,328 um2, 2.2:1 at 50% | die 40,327.6 um2, core 292.03 x 131.76 um, 51.4% routed | run 007, fc053ba |
-| SLVT share | <= 35% of cells | 12.5% | make vt-share, run 007, fc053ba |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, M8 and M9 power only | run 007, fc053ba |
-| Scan chains | one set for each domain | 6 x 1,874 on core_clk, 2 x 185 on fabric_clk, all shift | make scan-shift, run 007, fc053ba |
-| Line and branch coverage | >= 90% | 99.51% lines, 98.14% branches | sign-off coverage, run 007, fc053ba |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | sign-off mutants, run 007, fc053ba |
-| Power, sustained workload at TT | none | 162.8 mW, 137.6 mW of it in the macros (estimate) | sign-off, run 007, fc053ba |
+| Standard cells | about 50,000 | 76,288 synthesized, 77,380 placed (2,323 of them hold cells) | sign-off, run 011, 431153a |
+| SRAM macros | 20 | 18 fakeregfile_128x64, 2 fakeram7_64x256 | run 011, 431153a |
+| Outline | die at most 40,328 um2, 2.2:1 at 50% | die 40,327.6 um2, core 292.03 x 131.76 um, 51.1% routed | run 011, 431153a |
+| SLVT share | <= 35% of cells | 13.8% | make vt-share, run 011, 431153a |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 routed, M8 and M9 power only | sign-off, run 011, 431153a |
+| Scan chains | one set for each domain | 6 of 1,926 or 1,927 on core_clk, 2 x 185 on fabric_clk, all shift | make scan-shift, run 011, 431153a |
+| Line and branch coverage | >= 90% | 99.51% lines, 98.13% branches | sign-off coverage, run 011, 431153a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) | sign-off mutants, run 011, 431153a |
+| Power, sustained workload at TT | none | 164.0 mW, 137.6 mW of it in the macros (estimate) | sign-off, run 011, 431153a |
 
 ## Chunk latency
 
@@ -124,8 +133,8 @@ chunk_latency_cycles`) at the ports, from the edge that takes a line
 request, less the one edge of the request count, to the edge at which the
 scanline's first beat loads the port register, with no other scanline
 outstanding. The worst of the first streamed scanline and four idle
-scanlines is 9 cycles against the bound of 10 (sign-off bench of run 007,
-commit fc053ba). The bus plan counts no register station on any bus, so no
+scanlines is 9 cycles against the bound of 10 (sign-off bench of run 011,
+commit 431153a). The bus plan counts no register station on any bus, so no
 station adds to it. The stages, from the RTL's valid pipeline (doc/spec.rst,
 section 3):
 
@@ -149,41 +158,49 @@ bench run split_first at commit d6e564b (doc/spec.rst, section 17).
 
 ## Closed and open
 
-Closed, with the run 007 figures above: the specification, the reference
+Closed, with the run 011 figures above: the specification, the reference
 model and its cases, the RTL of every unit with all 20 macros, the bench
 (12 runs), the func and shift constraints, the floorplan at the frozen
-outline, scan stitching with its own shift simulation, the scan enable
-tree, the clock tree with cloned gates and a trunk (skew met), hold repair
-by class with delay cells, the repair after global routing with its slew
-margin, routing with no overflow and no marker, the final-stage flavor
-swaps, fill, GDS, the hand-off views with their read-back, the bus plan,
-the four-state reset run, the integration notes and the recorded sign-off
-in both modes. In the sign-off of run 007 slack, clocks, electrical, IR
-drop, DRC, LVS, routing, power, grid, macros, placement, parasitics,
-corners, sdc, constrained, exceptions, crossings, structure, size, equiv,
-gatesim, design, bench, coverage, mutants, goals and lock pass.
+outline, synthesis that keeps every register of the RTL, scan stitching
+with its own shift simulation, the scan enable tree, the clock tree with
+cloned gates, a trunk and trimmed balance chains (insertion and skew met),
+hold repair by class with delay cells, the repair after global routing with
+its slew margin, routing with no overflow and no marker, the final-stage
+flavor swaps, fill, GDS, the hand-off views with their read-back, the bus
+plan, the four-state reset run, the integration notes and the recorded
+sign-off in both modes, which passed: lock, size, structure, placement,
+bench, design, crossings, coverage, grid, equiv, rtl, lvs, power, macros,
+parasitics, electrical, slack, corners, gatesim, ir, exceptions, clocks,
+constrained, sdc, routing, drc, mutants and goals (frozen, antenna,
+rebuilt, levels and faults do not apply to this block). `signoff/pending`
+is empty.
 
-Open, each in `signoff/pending` or below with its figure:
+Open, with their figures:
 
-- The RTL match of `u_coordgen.part_count[0]`, which the check cannot decide
-  after synthesis merged the register it reads (a 'tool:' row); `make
-  retimed-merge` proves the merge on the RTL in its place.
-- Clock insertion delay, 360.7 ps against 350 ps, after three trees
-  (doc/spec.rst, section 16.6).
 - A first chunk that the split rule divides at level 2 or 3 takes 13 or 18
   cycles to the port, over the 10-cycle bound (doc/spec.rst, section 3),
-  measured by the bench run split_first, which prints the miss without
-  failing on it.
+  measured by the bench run split_first and recorded by the sign-off as
+  `bench_chunk_latency_split_k2_cycles` and `_k3_cycles`; the bench prints
+  the miss without failing on it.
+- The clock skew passes by 3.0 ps (77.0 ps against 80 ps): the earliest
+  sinks are the macro clock pins, aimed ahead of the registers, and the
+  final stage slows only macros more than 72 ps before the latest register
+  by its own measure.
+- The balance chains are not kept off the launch side of setup-critical
+  paths: the worst setup path of run 011 (+11.1 ps) launches through two
+  chain buffers that its capture branch does not have
+  (`runs/011_reports/timing.txt`).
 - The repair by rerouting on the routed database (`make eco`,
   `flow/eco.tcl`) is outside the hand-off chain: on the run-003 database it
   left 93 DRC markers beside wires that it held, and 169 scan enable pins
   above 320 ps. The last misses are fixed by flavor swaps in the final stage
   instead, which need no new wire.
-- Hold repair pads every endpoint within its 15 ps margin: 5,110 hold cells
-  in the final database of run 007, most on endpoints that were positive
-  before repair.
-- The cell count is 59% over the planned 50,000 at the smallest legal
-  LANES (79,265 routed; the limit of the sign-off is 100,000).
+- Hold repair still pads every endpoint other than a scan input to 15 ps,
+  so most of its 2,323 cells sit on endpoints that were positive before
+  repair.
+- The cell count is 55% over the planned 50,000 at the smallest legal
+  LANES (77,380 placed; the limit of the sign-off is 100,000), 319
+  flip-flops of it from keeping every register of the RTL.
 - Two of 30 mutants and one of 20 in control logic survive, because no
   legal port sequence shows them (doc/spec.rst, section 17).
 - Timing through the SRAM macros uses their typical view derated by 10% at
@@ -197,18 +214,18 @@ make ci
 ```
 
 `make ci` runs the sign-off checks lock, design, bench, coverage and
-mutants, the four-state reset run and the proof of the merged register
-with their bad-input copies, the flow
+mutants, the four-state reset run with its bad-input copies, the flow
 through global placement, `signoff run --early` on the placed database and
 the floorplan check with its bad-input copy. `.ci/run` calls it.
 
-`make signoff` rebuilds every stage to GDS and the hand-off views, runs the
-own scripts and their bad-input twins (scan shift, scan enable, four-state,
-utilization, SLVT share, clock tree, bus plan, hold classes, views
-read-back, the proof of the merged register), and then `signoff run
-signoff/bwe.toml`. On this machine it took about 4 h 30 min in run 007:
-2 h 49 min to GDS and the views (1 h 44 min of it in detailed routing), the
-rest in the own scripts and the sign-off run.
+`make signoff` rebuilds every stage to GDS and the hand-off views, then
+runs the own scripts and their bad-input twins (scan shift, scan enable,
+four-state, utilization, SLVT share, clock tree, bus plan, hold classes,
+views read-back) three at a time, each with its log in `build/own`, beside
+`signoff run signoff/bwe.toml`, and fails if any of them fails. On this
+machine run 011 took 1 h 11 min to GDS and the views (47 min of it in
+detailed routing), and the own scripts and the sign-off run about 20 min
+side by side.
 
 Flow targets, each restarting from the stage whose input content changed:
 `make synth floorplan gp scan place cts grt route final gds`, then
