@@ -104,6 +104,11 @@ same build, 20 min):
 
    SIGNOFF PASS bwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The release check ran again at commit 2adcf64 (records, documents and the
+empty ``signoff/pending``) on the same build, with the same result, and
+``.ci/run`` passed from a clean clone of that commit with an empty HOME in
+11 min.
+
 The rtl check passed (6 of 6 items) with no ``[[retimed]]`` entry, and
 equiv, gatesim, bench, coverage and mutants passed on the changed RTL and
 netlist. ``signoff/pending`` holds a row for the clock tree only; nothing

@@ -43,7 +43,9 @@ Its record, `runs/signoff.csv`, is commit 70e0718.
 `signoff run signoff/bwe.toml --release`, ran on the same build at commit
 70e0718 and ended in
 `SIGNOFF PASS bwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
-(record included). Every own script of `make signoff` passed, among them
+(record included), and again at commit 2adcf64, which adds the records and
+documents of this release and empties `signoff/pending`, with the same
+result. Every own script of `make signoff` passed, among them
 `make clock-tree` (insertion 342.6 ps, skew 77.0 ps). `signoff/pending` is
 empty. What stays open beyond the sign-off is listed under "Closed and
 open" below.
