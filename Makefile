@@ -19,7 +19,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_TCL       := flow/setup.tcl
 FUNC_SDC       := constraints/bwe_func.sdc
 
-.PHONY: all cases synth floorplan gp scan place report cts grt route final eco gds signoff early check-floorplan \
+.PHONY: all cases synth floorplan gp scan place report cts grt route final gds signoff early check-floorplan \
         check-floorplan-bad ci clean FORCE
 
 all: place report
@@ -52,7 +52,6 @@ REPAIR_INPUTS    = $(BUILD_DIR)/4_2_balance.odb $(FLOW_TCL) flow/repair.tcl scri
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl
 FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
-ECO_INPUTS       = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(FLOW_TCL) flow/eco.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -78,8 +77,6 @@ $(BUILD_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS))
 $(BUILD_DIR)/final.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
-$(BUILD_DIR)/eco.sha: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$(ECO_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Test cases
@@ -102,7 +99,6 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
-eco: $(BUILD_DIR)/7_eco.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # Each tool writes its own log, and the tail is shown when it fails.
@@ -152,22 +148,6 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD
 	$(call run_logged,$(BUILD_DIR)/final.log,env FINAL_STEP=fill $(OPENROAD) flow/final.tcl)
 	$(call run_logged,$(BUILD_DIR)/final_swap.log,env FINAL_STEP=swap $(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/reports/final_unswapped.txt $(BUILD_DIR)/reports/final_swap.txt $(BUILD_DIR)/reports/final.txt
-
-# The repair by rerouting on the routed database stays outside the hand-off
-# chain: its rerouted wires can break spacing to the wires that it holds,
-# which its own router does not see. The flavor swaps of the final stage fix
-# the last misses without new wires.
-$(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/7_eco.v $(BUILD_DIR)/7_eco.spef: $(BUILD_DIR)/eco.sha
-	@rm -f $(BUILD_DIR)/reports/eco_route_*.txt
-	$(call run_logged,$(BUILD_DIR)/eco.log,env ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
-	@for pass in 1 2 3; do \
-	  env ECO_STEP=route ECO_PASS=$$pass flock /tmp/bwe_drt.lock $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco_route_$$pass.log 2>&1 \
-	    || { tail -30 $(BUILD_DIR)/eco_route_$$pass.log; exit 1; }; \
-	  grep -qE '^nets released +0$$' $(BUILD_DIR)/reports/eco_route_$$pass.txt && break; \
-	done
-	$(call run_logged,$(BUILD_DIR)/eco_final.log,env ECO_STEP=final $(OPENROAD) flow/eco.tcl)
-	@cat $(BUILD_DIR)/reports/eco_before.txt $(BUILD_DIR)/reports/eco_repair.txt \
-	     $(BUILD_DIR)/reports/eco_route_*.txt $(BUILD_DIR)/reports/eco.txt $(BUILD_DIR)/reports/eco_after.txt
 
 # The technology file finds its LEFs relative to the DEF, so it is written
 # beside it. The kit ships no layout for the SRAM macros, which stay empty.
@@ -238,6 +218,8 @@ check-floorplan-bad: $(PLACED_DB)
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) eco-src
+	signoff run signoff/bwe_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco
 	$(MAKE) four-state four-state-bad
 	$(MAKE) gp
 	$(SIGNOFF) --early $(BUILD_DIR)/3_1_place_gp.odb
@@ -251,8 +233,9 @@ clean:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every stage to GDS and the views are built first. The own scripts and the
-# sign-off command then all run, and the target fails if any of them failed.
+# Release 1.2 and its ECO (release 1.3) are built to GDS and views first.
+# The own scripts of both databases and the two sign-off runs then all run,
+# and the target fails if any of them failed.
 OWN_CHECKS    := scan-shift scan-shift-bad scan-enable scan-enable-bad four-state four-state-bad utilization vt-share clock-tree \
                  bus-plan bus-plan-bad hold-classes-bad measure-bad views-check views-check-bad
 SIGNOFF_FLAGS ?=
@@ -261,17 +244,18 @@ SIGNOFF_FLAGS ?=
 # its own log under build/own, since none reads what another writes.
 OWN_LOGS := $(BUILD_DIR)/../own
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	@mkdir -p $(OWN_LOGS)
-	@printf '%s\n' $(OWN_CHECKS) | xargs -P 3 -I{} sh -c \
+	@printf '%s\n' $(OWN_CHECKS) $(ECO_OWN_CHECKS) | xargs -P 3 -I{} sh -c \
 	  '$(MAKE) --no-print-directory {} > $(OWN_LOGS)/{}.log 2>&1 && echo "own check {}: passed" || echo "own check {}: FAILED"' \
 	  > $(OWN_LOGS)/summary.txt & \
 	own=$$!; \
 	failed=""; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(ECO_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco"; \
 	wait $$own; \
 	sort $(OWN_LOGS)/summary.txt; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	  grep -qx "own check $$check: passed" $(OWN_LOGS)/summary.txt || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

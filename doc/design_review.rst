@@ -178,3 +178,144 @@ panel, reset and crossing rules.
        request and synchronized acknowledge are both low. Only handshake
        control resets.
      - fabric_reset (commits cut at three points of the handshake)
+
+2 Release 1.3 Findings
+======================
+
+The specification change for inverted panels (specification section 9.1,
+interface specification section 6.6) and the ECO plan (``doc/eco.rst``)
+were worked through concrete cases against the release 1.2 RTL before the
+patch was written. The findings are listed below with their failing case,
+severity, fix and the test that covers them. Cases that were suspected and
+hold are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``PANEL_MODE`` = 1 and START. A fabric reset at the next fabric edge
+       clears ``PANEL_MODE`` while the core, which saw the request before
+       the reset, copies it 0.33 to 1.27 ns later. The panel is armed with
+       random polarity, ARMED reads 1 and ``PANEL_MODE`` reads 0.
+     - high
+     - ``PANEL_MODE`` keeps its value through the reset and clears at the
+       end of the three-cycle settle, reading 0 from the reset on. A START
+       cut by the reset arms the value written before it.
+     - invert (fabric reset during a START with ``INVERT`` set)
+   * - E2
+     - The geometry registers load through clock gates whose enables
+       decode ``dp_index_q[1:0]``. With word 3 decoded as geometry and the
+       old enables left in the database, a write of 1 to 0x00C also loads
+       1 into ``CELL_LINES``.
+     - high
+     - The ECO compares clock gate enables as endpoints, and the four
+       geometry gate enables are patched with the new decode.
+     - invert (geometry read back after ``PANEL_MODE`` writes), equiv
+   * - E3
+     - The ECO would be judged against release 1.2's RTL and bench, so rtl
+       fails on every changed register and the bench never sees INVERT.
+     - medium
+     - The ECO's sign-off configuration has a design file of its own that
+       names the patched RTL and bench; equiv compares the ECO database
+       with the resynthesized netlist.
+     - rtl, equiv and bench of the ECO sign-off
+   * - E4
+     - Two synthesis runs of nearly the same RTL differ in structure far
+       from the change (4,618 endpoints differ in structure, 280 in
+       function), so a structural comparison would replace routed cones
+       that did not change.
+     - medium
+     - Endpoints are compared by function over random patterns, and by
+       structure only in the register file, where the change shows at one
+       address. A function change at an endpoint that ``eco/endpoints.txt``
+       does not list stops the stage.
+     - ECO stage report, equiv
+   * - E5
+     - Release 1.2's repair by rerouting held every other wire as special
+       wiring and left 93 markers that its router did not see.
+     - medium
+     - That stage is removed. The ECO reroutes the changed nets with the
+       incremental global route and a plain detailed route, and the GDS
+       goes through the sign-off DRC.
+     - routing and drc of the ECO sign-off
+   * - E6
+     - A new flip-flop with its scan enable left low breaks its chain, and
+       the chain list read by the scan shift simulation would still be
+       release 1.2's.
+     - medium
+     - Each new flip-flop takes the scan enable and clock of the register
+       of its stage and is stitched right after it; the stage writes a new
+       chain list, and shift-mode hold is repaired on the new links.
+     - scan shift and scan enable on the ECO database
+   * - E7
+     - The first text said the first panel after a core reset is normal.
+       A core reset clears ARMED, so that panel needs a START, which copies
+       the ``PANEL_MODE`` value that the reset left alone.
+     - medium
+     - The text states that every START takes the current value.
+     - invert (core reset in an inverted panel)
+   * - E8
+     - Release 1.2's ``ahb`` run writes all ones to 0x00C as an unmapped
+       address and expects 0 back, then runs a panel, which comes out
+       inverted on release 1.3.
+     - medium
+     - The patched bench checks 0x00C as ``PANEL_MODE``. Release 1.2's
+       ``ahb`` run is left out of the extra bench on the patched RTL and
+       listed as a miss.
+     - ahb (patched bench)
+   * - E9
+     - The crossing entry of the geometry does not name ``PANEL_MODE``, so
+       the crossings check fails on the new path.
+     - low
+     - The ECO configuration adds a qualified entry for it.
+     - crossings of the ECO sign-off
+   * - E10
+     - A read of 0x00C in the cycle after a write of 0x00C would return
+       the old value.
+     - low
+     - The read takes the next value, as the other registers do.
+     - invert (write and read back to back)
+   * - E11
+     - The frozen check fails placement on any removed start cell and the
+       clock tree on the new sinks.
+     - low
+     - The ECO configuration keeps ports, pins, pin order, outline,
+       placement and clock tree, with the swept cells and new sinks listed
+       under ``except``, and sets its budget as goals.
+     - frozen and goals of the ECO sign-off
+   * - E12
+     - A hold cell placed on an XOR output for the short ``e7_invert``
+       path would also slow the long packed-data path.
+     - low
+     - Setup is repaired after hold on the patch nets, and the setup paths
+       to the FIFO write data and ``pix_data`` are reported.
+     - slack of the ECO sign-off
+   * - E13
+     - Parts of the specification still counted a 52-bit START payload
+       without reset.
+     - low
+     - Sections 2.1, 11 and 12 name ``PANEL_MODE`` and 53 bits.
+     - none (text)
+   * - E14
+     - A release 1.3 driver on a release 1.2 part gets OKAY for
+       ``PANEL_MODE`` and exposes a normal panel.
+     - low
+     - The interface specification tells drivers to read ``PANEL_MODE``
+       back. ``ID`` is unchanged, as a normal panel must be.
+     - invert (read-back)
+
+These cases were suspected and hold: a START while a panel runs or is
+armed, a START in the cycle of the panel switch (it ends with ERROR), panels
+of one scanline and a part stalled at e0, a panel end with the FIFO full and
+``pix_ready`` low, window-error and background pixels (grey 0 becomes 15),
+partial beats and the bypass into the port register, a core reset while a
+panel is armed or running, unknown tags after power-up (no beat is written
+before a tagged chunk), a fabric reset during a ``PANEL_MODE`` write held in
+``WAIT_PAYLOAD`` (the write is dropped), and the timing of ``e7_invert``
+(it leaves a flip-flop at the start of the cycle).

@@ -252,6 +252,12 @@ Beat j (0 to 63) of a scanline carries output columns 32j to 32j + 31.
 Pixel k of the beat (column 32j + k) is at bits [4k+3:4k] of ``pix_data``
 as a grey level of 0 to 15. ``pix_last`` is 1 on beat 63 only.
 
+In a panel armed with ``PANEL_MODE.INVERT`` set (6.6, added in release
+1.3), every pixel leaves the port as 15 - g, where g is the grey level that
+the same panel gives with ``INVERT`` at 0. Background pixels and the pixels
+of a part with a window error are inverted too. A panel armed with
+``INVERT`` at 0 gives exactly the output of release 1.2.
+
 5 AHB-Lite Slave
 ================
 
@@ -275,7 +281,8 @@ is held low.
 * A write of ``CTRL`` with START set, and every write of ``MESH_COMMIT``,
   are held until the core answers.
 * A write of ``PANEL_LINES``, ``SOURCE_ROWS``, ``CELL_CHUNKS`` or
-  ``CELL_LINES`` is held while a START handshake is in progress.
+  ``CELL_LINES`` (and, from release 1.3, ``PANEL_MODE``) is held while a
+  START handshake is in progress.
 * A write of ``MESH_DATA0`` to ``MESH_DATA7`` or ``MESH_ADDR`` is held
   while a commit handshake is in progress.
 * For three ``fabric_clk`` cycles after a fabric reset, all of the above
@@ -332,6 +339,7 @@ Offset  Name          Access  Reset        Function
 0x000   ID            RO      0x42574501   block identifier ("BWE", version 1)
 0x004   CTRL          WO      reads 0      START
 0x008   STATUS        RO/W1C  see 6.3      live state and sticky error bits
+0x00C   PANEL_MODE    RW      0            output polarity of the next panel (6.6, release 1.3)
 0x010   PANEL_LINES   RW      none         scanlines in the panel
 0x014   SOURCE_ROWS   RW      none         rows of the panel's band
 0x018   CELL_CHUNKS   RW      none         cell width in chunks
@@ -429,6 +437,51 @@ has been written, or ERROR when the bank is the active bank, a panel is
 armed, or the core is in reset. After a core reset the active bank is 1,
 so the first mesh goes to bank 0.
 
+6.6 Panel mode
+--------------
+
+``PANEL_MODE`` was added in release 1.3, at an offset that release 1.2
+left unmapped. Negative-working resists (solder mask) are exposed from the
+same master bitmaps as positive ones, so a panel can be marked inverted.
+The register is listed below.
+
+======  ============  ======  ======  ===========  ===========================================
+Offset  Register      Bits    Access  Reset        Description
+======  ============  ======  ======  ===========  ===========================================
+0x00C   PANEL_MODE    [0]     RW      0            ``INVERT``: every pixel of the panel is 15 - g
+0x00C   PANEL_MODE    [31:1]  RO      0            read 0, writes ignored
+======  ============  ======  ======  ===========  ===========================================
+
+``PANEL_MODE`` is held like the geometry. It reaches the core only with
+START, which copies ``INVERT`` into the next panel together with the
+geometry, and a write while a START is in progress is held until the START
+handshake is over. A write while a panel runs or is armed therefore changes
+neither panel.
+
+``PANEL_MODE`` keeps its value across a core reset, and every START, the
+first after a core reset included, takes its current value. Software
+writes ``PANEL_MODE`` before each START whose polarity differs from the
+last. A core reset clears the core's copies (next and active panel), which
+matters only for a panel that was armed or running when the reset came.
+
+A fabric reset clears ``PANEL_MODE``, but not at once. A START cut by the
+reset may still be taken by the core, which copies the payload up to four
+``core_clk`` cycles after the request rose, so the register keeps its value
+through the reset and is cleared at the end of the three-cycle settle that
+follows it. Reads return 0 from the reset on, and writes are held over the
+settle as for the geometry. A START cut by a fabric reset that the core has
+taken (``STATUS.ARMED`` reads 1) therefore arms the value written before
+it.
+
+Release 1.2 answers a write of 0x00C with OKAY and reads it as 0, so a
+driver that needs inverted panels reads ``PANEL_MODE`` back after writing
+it. ``ID`` is unchanged.
+
+The setting travels with each chunk down the pipeline, so panels with
+different settings that run back to back switch exactly at the first beat
+of the new panel, with chunks of both panels in the pipeline and beats of
+the old panel still in the output FIFO.
+
 7 Requests That Meet
 ====================
 
@@ -452,6 +505,12 @@ mesh banks and the status bits. The cases are listed below.
      - The core copies the geometry only at the edge that arms a panel
        (``panel_arm``), so neither panel changes. The value takes effect
        with the next START.
+   * - ``PANEL_MODE`` write while a panel runs or is armed (release 1.3)
+     - As for the geometry: neither panel changes, and the value takes
+       effect with the next START.
+   * - ``PANEL_MODE`` write during a START (release 1.3)
+     - As for the geometry: the write is held until the START handshake is
+       over (``start_busy``).
    * - Geometry write during a START
      - The write is held until the START handshake is over
        (``start_busy``). The core arms the panel with the values written

@@ -92,7 +92,7 @@ between the units are summarised in the following table. All are on
 =================================  ====================================================================================
 Between                            Signals and timing
 =================================  ====================================================================================
-``bwe_regfile``, ``bwe_cdc``       START and commit request, acknowledge and ok bit, geometry (52 bits) and commit payload (256 + 6 + 1 bits) from the fabric registers, status bits back
+``bwe_regfile``, ``bwe_cdc``       START and commit request, acknowledge and ok bit, geometry (52 bits, 53 with ``PANEL_MODE`` from release 1.3) and commit payload (256 + 6 + 1 bits) from the fabric registers, status bits back
 ``bwe_cdc``, ``bwe_coordgen``      ``cfg_start`` pulse with the four geometry fields, ``armed``, ``running``, ``active_bank``, ``window_error`` pulse
 ``bwe_cdc``, ``bwe_mesh``          ``mesh_we`` pulse, bank, cell address and 256-bit word
 ``bwe_coordgen``, ``bwe_mesh``     ``mesh_rd_en``, ``mesh_rd_addr[5:0]``, ``active_bank``, ``mesh_rd_data[255:0]`` one cycle after the read
@@ -607,6 +607,32 @@ The first START after a core reset also sets the ``enabled`` flag, which
 opens ``band_ready`` and ``pix_line_ready``. Until then the engine takes no
 band beat and no line request.
 
+9.1 Inverted panels
+-------------------
+
+Added in release 1.3. ``PANEL_MODE.INVERT`` (offset 0x00C, reset 0 by
+``fabric_rst_n``) is a fifth geometry register. START copies it into the
+next geometry, and the panel switch makes it active. The part register
+(e0) hands the active setting to each part that it issues, and the setting
+travels with the part's chunk through e1 to e7. The packer inverts every
+pixel of a beat whose chunks carry the setting, as 15 - g, before the beat
+is written into the FIFO or the port register. Background and window-error
+pixels are inverted with the rest, and a normal panel's output is bit for
+bit that of release 1.2.
+
+Because the setting follows the chunk and not the panel state, panels with
+different settings that run back to back switch exactly at the first beat
+of the new panel. Chunks of the old panel in e1 to e7 and its beats in the
+FIFO keep the old setting. Every beat belongs to one scanline, and so to
+one panel. A core reset clears the next and the active setting to 0 with
+the rest of the panel state. ``PANEL_MODE`` itself keeps its value, and
+every START takes its current value.
+
+``PANEL_MODE`` is the only START payload register with a reset. A START cut
+by a fabric reset can still be taken by the core, so the register keeps its
+value through the reset and is cleared at the end of the three-cycle settle
+(section 13.2), reading 0 from the reset on. The START payload is 53 bits.
+
 10 Registers
 ============
 
@@ -620,6 +646,7 @@ Offset  Name             Access  Function
 0x000   ID               RO      block identifier, 0x42574501
 0x004   CTRL             WO      START, arms the next panel
 0x008   STATUS           RO/W1C  running, armed, active bank, core reset, window error
+0x00C   PANEL_MODE       RW      ``INVERT`` of the next panel (release 1.3)
 0x010   PANEL_LINES      RW      scanlines in the panel
 0x014   SOURCE_ROWS      RW      rows of the panel's band
 0x018   CELL_CHUNKS      RW      cell width in chunks
@@ -655,7 +682,7 @@ The crossings are listed below.
 ===============================  ===========  ========================================================
 Crossing                         Direction    Mechanism
 ===============================  ===========  ========================================================
-START, geometry (52 bits)        to core      four-phase handshake, payload held in the fabric
+START, geometry (53 bits)        to core      four-phase handshake, payload held in the fabric
 Commit, word, cell, bank (263)   to core      four-phase handshake, payload held in the fabric
 Acknowledges, ok bits            to fabric    ``bwe_sync`` each, ok bit stable while acknowledge high
 RUNNING, ARMED, ACTIVE_BANK      to fabric    ``bwe_sync`` each, live status
@@ -709,7 +736,8 @@ after it.
 therefore reaches every register bank, also one whose enable is low (a full
 FIFO behind a low ``pix_ready``, for example).
 
-Payload registers of the crossings (geometry, staging and ``MESH_ADDR``)
+Payload registers of the crossings (geometry, staging and ``MESH_ADDR``;
+``PANEL_MODE`` aside, see 9.1)
 have no reset. They keep their values across both resets and are undefined
 after power-up. Only handshake control is reset. The macros keep their
 contents across a reset.
@@ -722,7 +750,8 @@ contents across a reset.
 
 A core reset returns the panel state, the counters, the active bank
 selection (to 1), ``armed``, ``enabled``, the outstanding line requests,
-the FIFO pointers and the decompressor to reset. The macros keep their
+the FIFO pointers, the core's copies of ``PANEL_MODE.INVERT`` (release
+1.3) and the decompressor to reset. The macros keep their
 contents but are not trusted. ``rows_written`` returns to 0, so no row is
 read before it has been written again.
 
@@ -747,8 +776,9 @@ bank 0 and writes the geometry and START.
 13.2 Fabric reset
 -----------------
 
-A fabric reset returns the AHB slave, the handshake controls and the sticky
-STATUS bits to reset. The geometry, staging and ``MESH_ADDR`` registers keep
+A fabric reset returns the AHB slave, the handshake controls, the sticky
+STATUS bits to reset, and ``PANEL_MODE`` (release 1.3) at the end of the
+settle that follows. The geometry, staging and ``MESH_ADDR`` registers keep
 their values. The core runs on, finishing the running panel and starting an
 armed one. While the core sees the fabric in reset it takes no new
 request. A START or commit cut by the reset may or may not have been taken

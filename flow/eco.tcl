@@ -1,16 +1,27 @@
 # ==============================================================================
 # eco.tcl
-# Last timing and slew repair on the routed database
+# Functional ECO on the routed database of release 1.2
 # ==============================================================================
 
-# The repair, the detailed route and the final outputs run as separate
-# sessions (ECO_STEP repair, route, final). The router's memory grows with
-# the area that its nets cover and must not come on top of a timing session.
-set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+# Steps open and repair run in the session of scripts/eco_patch.py, which
+# edits the netlist between them, so that the incremental global route sees
+# every change. Steps route and final run as sessions of their own: the
+# router's memory must not come on top of a timing session.
+if {[info exists ::eco_step]} {
+  set step $::eco_step
+} else {
+  set step $::env(ECO_STEP)
+}
 if {$step eq "route"} {
   set corners ss
 }
-source flow/setup.tcl
+
+# The repair step continues the open step's session, which has read the
+# kit already.
+if {$step ne "repair"} {
+  source flow/setup.tcl
+}
+set base $::env(ECO_BASE)
 
 proc eco_figures {file} {
   set summary [open $file w]
@@ -33,128 +44,140 @@ proc net_terminals {block} {
     foreach term [$net getITerms] {
       lappend names [$term getName]
     }
+    foreach term [$net getBTerms] {
+      lappend names [$term getName]
+    }
     dict set terminals [$net getName] [lsort $names]
   }
   return $terminals
 }
 
-proc wire_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set entries {}
-    for {set entry 0} {$entry < [$wire count]} {incr entry} {
-      lappend entries [$wire getOpcode $entry] [$wire getData $entry]
-    }
-    dict set signatures [$net getName] $entries
+proc read_list {file} {
+  if {![file exists $file]} {
+    return {}
   }
-  return $signatures
+  set handle [open $file]
+  set names [lsearch -all -inline -not [split [read $handle] \n] ""]
+  close $handle
+  return $names
 }
 
 # ------------------------------------------------------------------------------
-# Repair
+# Open
 # ------------------------------------------------------------------------------
 
-if {$step eq "repair"} {
-  read_db $build/6_final.odb
+if {$step eq "open"} {
+  read_db $base/6_final.odb
   setup_design
   set_thread_count 8
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   set block [ord::get_db_block]
+  set ::eco_terminals_before [net_terminals $block]
+  set ::eco_masters_before {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_masters_before [$inst getName] [[$inst getMaster] getName]
+  }
 
-  # Fillers go first, so that new and resized cells find room, and ahead of
-  # the parasitic estimates, which their power pins would leave out of date.
-  # As in the main flow, they come back after detailed routing.
+  # Fillers leave no free site for the patch. They come back in the final
+  # step, as in the main flow.
   remove_fillers
 
-  # Placement estimates are made first and then overwritten by the final
-  # stage's extraction. A net that the repair changes is estimated again from
-  # placement, and every other net keeps its extracted parasitics.
+  # The incremental route needs the global routes of the unchanged nets in
+  # the session. Without them it sent every net through the maze router
+  # (over 15 minutes), where a full global route takes 21 s.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50
+  global_route -start_incremental
+}
+
+# ------------------------------------------------------------------------------
+# Legalization and repair of the patch
+# ------------------------------------------------------------------------------
+
+if {$step eq "repair"} {
+  set block [ord::get_db_block]
+
+  # Placement
+  # Every start cell is locked, so only the patch moves.
+  proc legalize {} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $::eco_masters_before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  legalize
+
   set ::clock_tree_built 1
   read_constraints constraints/bwe_func.sdc
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_final.spef
+    read_spef -corner $corner $base/6_final.spef
   }
   eco_figures $reports/eco_before.txt
 
-  set masters_before {}
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  # Only the patch may change
+  # Every net that the patch does not touch is held. Start cells are not
+  # held, since the resizer then cannot put a hold cell at a start cell's pin
+  # (ODB-0370); the final figures count any start cell that it resized.
+  set free_nets {}
+  foreach name [read_list $reports/eco_patch_nets.txt] {
+    dict set free_nets $name 1
   }
-  set terminals_before [net_terminals $block]
-
-  global_route -start_incremental
-
-  # A clock gate that drives more than eight register clock pins without a
-  # buffer below it gave up to 94 ps of clock slew at TT, against 60 ps. Such
-  # gates get four times the drive.
-  set strong_gate [lindex [get_lib_cells */ICGx4_ASAP7_75t_L] 0]
-  set gates_upsized 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^ICGx[12]_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set registers 0
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$term isInputSignal] && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 8} {
-      replace_cell [$inst getName] $strong_gate
-      incr gates_upsized
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {![dict exists $free_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      incr held_nets
     }
   }
 
-  # The scan enable tree is repaired with the scan controls free, since its
-  # slew at the SE pins was 0.45 ns against 0.32 ns.
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-  repair_timing -setup -setup_margin 5
-
-  # The kit's hold cells are barred with the other weak cells in setup_design.
-  # Here they may serve, since a hold path wants delay and few cells. Hold is
-  # repaired in the func mode, then on the shift paths as after the tree.
-  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+  # Hold margins as in the main flow's repair after the tree
+  set si_pins [get_pins -hierarchical */SI]
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set_false_path -hold -to $si_pins
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+  unset_path_exceptions -hold -to $si_pins
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set_false_path -to [get_pins -hierarchical */SE]
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 30
+  unset_path_exceptions -to [get_pins -hierarchical */SE]
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-  # Legalization
-  # Only new and resized cells are legalized: every other cell is locked.
-  set added   {}
-  set resized {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-      lappend added $inst
-    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+  # Setup last, so that a hold cell on a shared path is paid for
+  if {[worst_slack -corner ss -max] < 10.0} {
+    repair_timing -setup -setup_margin 10
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  eco_figures $reports/eco_repaired.txt
+
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
   }
+  legalize
+  check_placement
 
   # Nets to reroute
-  # A net is rerouted when one of its cells is new or resized, or when its
-  # terminals changed, as where a buffer was taken out or pins were swapped.
+  # A net is rerouted when it has a new or resized cell, or when its
+  # terminals changed, as where a gate was swept or a scan link was cut.
   set touched {}
-  foreach inst [concat $added $resized] {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_masters_before $name] && [dict get $::eco_masters_before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -163,7 +186,7 @@ if {$step eq "repair"} {
     }
   }
   dict for {name terminals} [net_terminals $block] {
-    if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terminals} {
+    if {![dict exists $::eco_terminals_before $name] || [dict get $::eco_terminals_before $name] ne $terminals} {
       dict set touched $name 1
     }
   }
@@ -173,26 +196,12 @@ if {$step eq "repair"} {
       odb::dbWire_destroy $wire
     }
   }
-
   global_route -end_incremental
 
-  # The resizer's undo of a trial move can rebuild a net, which then has no
-  # wires although its terminals are unchanged, so the count is taken here.
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [$net getTermCount] > 1} {
-      incr unrouted
-    }
-  }
-
   set report [open $reports/eco_repair.txt w]
-  puts $report [format "%-24s %10d" "clock gates upsized" $gates_upsized]
-  puts $report [format "%-24s %10d" "cells added" [llength $added]]
-  puts $report [format "%-24s %10d" "cells resized" [llength $resized]]
-  puts $report [format "%-24s %10d" "nets to reroute" $unrouted]
+  puts $report [format "%-24s %10d" "nets held" $held_nets]
+  puts $report [format "%-24s %10d" "nets to reroute" [dict size $touched]]
   close $report
-
   write_db $build/7_1_eco_repair.odb
 }
 
@@ -200,113 +209,36 @@ if {$step eq "repair"} {
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Each pass routes the signal nets that have no wires. Nets found in a
-# violation are then taken up, so that the next pass routes them again,
-# except in the last pass, which keeps its result.
 if {$step eq "route"} {
-  set pass      [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-  set last_pass 3
-  read_db [expr {$pass == 1 ? "$build/7_1_eco_repair.odb" : "$build/7_2_eco_route.odb"}]
+  set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+  read_db [expr {$pass == 1 ? "$build/7_1_eco_repair.odb" : "$build/7_2_eco_route_start.odb"}]
+  set_thread_count 12
   set_routing_layers -signal M2-M7 -clock M4-M7
-
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
 
-  set touched {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
-        || [$net getTermCount] < 2} {
-      continue
-    }
-    if {[llength [$net getGuides]] == 0} {
-      error "eco: net [$net getName] has no route guides"
-    }
-    dict set touched [$net getName] 1
+  # A later pass starts from the same database, with the wires of the nets
+  # whose pins the router found without access point (DRT-1231) taken up.
+  # The file lists those pins.
+  if {$pass == 1} {
+    write_db $build/7_2_eco_route_start.odb
   }
-  set wires_before [wire_signatures $block]
-
-  # Unchanged nets held as special wiring
-  # Given the routed block, the detailed router reworks every routed net in
-  # every window of the die, which took 31 GB in a fifth of its first pass
-  # for a single resized buffer. Every other net is therefore special while
-  # the router runs, with its wire detached and its guides put aside. Within
-  # two gcells of the nets to route, its shapes are copied as special wiring,
-  # which the router treats as fixed. A wider margin put the first pass of
-  # run 003 over 30 GB.
-  set bin    [expr {round(0.57 * $dbu)}]
-  set margin [expr {2 * $bin}]
-  set near   {}
-  foreach name [dict keys $touched] {
-    set net   [$block findNet $name]
-    set boxes {}
-    foreach guide [$net getGuides] {
-      lappend boxes [$guide getBox]
+  set released 0
+  foreach pin [read_list $reports/eco_route_release.txt] {
+    set split [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
     }
-    foreach term [$net getITerms] {
-      lappend boxes [[$term getInst] getBBox]
-    }
-    foreach box $boxes {
-      for {set i [expr {([$box xMin] - $margin) / $bin}]} {$i <= ([$box xMax] + $margin) / $bin} {incr i} {
-        for {set j [expr {([$box yMin] - $margin) / $bin}]} {$j <= ([$box yMax] + $margin) / $bin} {incr j} {
-          dict set near "$i $j" 1
-        }
-      }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
     }
   }
 
-  set held        {}
-  set held_shapes 0
-  set path_iter   [odb::dbWirePathItr]
-  set path        [odb::dbWirePath]
-  set path_shape  [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set guides {}
-    set close  0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                           [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      for {set i [expr {[$box xMin] / $bin}]} {!$close && $i <= [$box xMax] / $bin} {incr i} {
-        for {set j [expr {[$box yMin] / $bin}]} {!$close && $j <= [$box yMax] / $bin} {incr j} {
-          set close [dict exists $near "$i $j"]
-        }
-      }
-    }
-    lappend held [list $net $wire $guides]
-
-    if {$close} {
-      set special [odb::dbSWire_create $net ROUTED]
-      $path_iter begin $wire
-      while {[$path_iter getNextPath $path]} {
-        while {[$path_iter getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {[$shape isVia]} {
-            set point [$path_shape cget -point]
-            set via   [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-          } else {
-            set box [$shape getBox]
-            odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          }
-          incr held_shapes
-        }
-      }
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-  }
-
-  # The router's access points from the full route are kept in the database,
-  # and a resized cell has none. With that mix, the router crashed in writing
-  # its result (dbITerm::setAccessPoint), so pin access is computed afresh.
+  # The access points of the full route are kept in the database, and a new
+  # or resized cell has none. With that mix the router crashed in writing its
+  # result (dbITerm::setAccessPoint), so pin access is computed afresh.
   set slots 0
   set cell_masters {}
   foreach inst [$block getInsts] {
@@ -324,152 +256,48 @@ if {$step eq "route"} {
     }
   }
 
-  set_thread_count 12
   set started [clock seconds]
-  detailed_route -output_drc $reports/eco_drc_$pass.rpt -droute_end_iter 8 -verbose 1
-  set route_time [expr {[clock seconds] - $started}]
-  set markers [detailed_route_num_drvs]
-
-  foreach entry $held {
-    lassign $entry net wire guides
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $to_term
-    }
-  }
-
-  # Every held wire must come back as it was, and every routed net must have
-  # a wire.
-  set wires_after [wire_signatures $block]
-  dict for {name signature} $wires_before {
-    if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $signature} {
-      error "eco: wiring of held net $name changed"
-    }
-  }
-  foreach name [dict keys $touched] {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
-      error "eco: net $name was not routed"
-    }
-  }
-
-  # A violation can stand against a held wire, which the router may not move.
-  # Both nets are taken up for the next pass.
-  set released {}
-  if {$markers > 0 && $pass < $last_pass} {
-    set drc [open $reports/eco_drc_$pass.rpt]
-    foreach line [split [read $drc] \n] {
-      if {![regexp {^\s*srcs:} $line]} {
-        continue
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          dict set released $name 1
-        }
-      }
-    }
-    close $drc
-  }
-
-  set report [open $reports/eco_route_$pass.txt w]
-  puts $report [format "%-24s %10d" "nets routed" [dict size $touched]]
-  puts $report [format "%-24s %10d" "nets held" [llength $held]]
-  puts $report [format "%-24s %10d" "held shapes copied" $held_shapes]
-  puts $report [format "%-24s %10d" "route time s" $route_time]
-  puts $report [format "%-24s %10d" "DRC markers" $markers]
-  puts $report [format "%-24s %10d" "nets released" [dict size $released]]
+  detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -verbose 1
+  set report [open $reports/eco_route.txt w]
+  puts $report [format "%-24s %10d" "route pass" $pass]
+  puts $report [format "%-24s %10d" "nets taken up" $released]
+  puts $report [format "%-24s %10d" "route time s" [expr {[clock seconds] - $started}]]
+  puts $report [format "%-24s %10d" "DRC markers" [detailed_route_num_drvs]]
   close $report
-
   write_db $build/7_2_eco_route.odb
 }
 
 # ------------------------------------------------------------------------------
-# Filler, outputs and extracted timing
+# Fill and extraction
 # ------------------------------------------------------------------------------
 
+# The result is written under the names of the main flow's fill stage, so
+# that its flavor swap step (flow/final_swap.tcl) makes the final database.
 if {$step eq "final"} {
   read_db $build/7_2_eco_route.odb
   setup_design
-  set_thread_count 8
-
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [$net getTermCount] > 1} {
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
       error "eco: net [$net getName] has no wires"
     }
   }
-
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   check_placement
-
-  # Changes against the final stage's database
-  set final_db [odb::dbDatabase_create]
-  odb::read_db $final_db $build/6_final.odb
-  set final_block [[$final_db getChip] getBlock]
-  set masters_before {}
-  foreach inst [$final_block getInsts] {
-    if {![[$inst getMaster] isFiller]} {
-      dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  set wires_before [wire_signatures $final_block]
-  odb::dbDatabase_destroy $final_db
-
-  set added   0
-  set resized 0
-  set cells   0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isFiller]} {
-      continue
-    }
-    incr cells
-    if {![dict exists $masters_before $name]} {
-      incr added
-    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      incr resized
-    }
-  }
-  set rerouted 0
-  dict for {name signature} [wire_signatures $block] {
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature} {
-      incr rerouted
-    }
-  }
-
-  set report [open $reports/eco.txt w]
-  puts $report [format "%-24s %10d" "cells added" $added]
-  puts $report [format "%-24s %10d" "cells resized" $resized]
-  puts $report [format "%-24s %10d" "cells removed" [expr {[dict size $masters_before] + $added - $cells}]]
-  puts $report [format "%-24s %10d" "nets rerouted" $rerouted]
-  close $report
-
-  # The database and DEF are written ahead of extraction, as in the final
-  # stage.
-  write_db  $build/7_eco.odb
-  write_def $build/7_eco.def
-  write_verilog $build/7_eco.v
+  write_db $build/5_3_fill.odb
 
   set ::clock_tree_built 1
   read_constraints constraints/bwe_func.sdc
+  set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/7_eco.spef
+  write_spef $build/5_3_fill.spef
   foreach corner {ss ff} {
-    read_spef -corner $corner $build/7_eco.spef
+    read_spef -corner $corner $build/5_3_fill.spef
   }
-  eco_figures $reports/eco_after.txt
-  report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/eco_setup.txt
-  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+  eco_figures $reports/eco_unswapped.txt
 }

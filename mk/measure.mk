@@ -46,7 +46,7 @@ vt-share: $(MEASURE_DB)
 # and a passing run of the whole plan rewrites its document.
 BUS_PLAN_SPEF  ?= $(basename $(MEASURE_DB)).spef
 BUS_PLAN_UNITS ?= $(BUILD_DIR)/1_synth_unit_map.txt
-BUS_PLAN_DOC   ?= doc/bus_plan.rst
+BUS_PLAN_DOC   ?= $(MEASURE_REPORTS)/bus_plan.rst
 RUN            ?= unnamed
 BUS_PLAN_ENV    = MEASURE_SPEF=$(BUS_PLAN_SPEF) UNIT_MAP=$(BUS_PLAN_UNITS) RUN="$(RUN)"
 
