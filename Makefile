@@ -219,6 +219,11 @@ check-floorplan-bad: $(PLACED_DB)
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) eco-src
+	@# CI builds no layout. The ECO configuration includes the except list
+	@# that the ECO stage writes, and the frozen check that reads it does not
+	@# run here, so an empty list stands in until the stage has run.
+	@mkdir -p build/eco
+	@test -f build/eco/frozen_except.toml || printf '[frozen]\nexcept = []\n' > build/eco/frozen_except.toml
 	signoff run signoff/bwe_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco
 	$(MAKE) four-state four-state-bad
 	$(MAKE) gp

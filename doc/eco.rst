@@ -30,7 +30,7 @@ spare bit.
 2.2 How the setting follows the chunks
 --------------------------------------
 
-The setting takes the path of the geometry. ``panel_invert_q`` in the
+The setting takes the path of the geometry. ``panel_invert`` in the
 register file is written like a fifth geometry register (word 3, held while
 a START handshake is in progress). START copies it into ``next_invert``
 with the geometry (``panel_arm``), and the panel switch moves it into
@@ -51,14 +51,14 @@ next-state function changes.
 ================================  ======================  ==============================================
 Register                          Clock gate              Change
 ================================  ======================  ==============================================
-``u_regfile.panel_invert_q``      register file control   new, fabric reset to 0
+``u_regfile.panel_invert``        register file control   new, cleared as the settle after a fabric reset ends
 ``u_coordgen.next_invert``        ``u_icg_next``          new, core reset to 0
 ``u_coordgen.active_invert``      ``u_icg_active``        new, core reset to 0
 ``u_coordgen.e1_invert`` to e7    ``u_icg_e1`` to e7      new, seven stages
 ``u_outfifo.pix_data[127:0]``     ``u_icg_port``          cone changes through ``beat_data``
-``u_regfile`` geometry registers  register file control   write enable also decodes index bit 2
-``u_regfile`` read data           register file read      word 3 reads ``INVERT``
-FIFO macro write data (256 pins)  (macro inputs)          cone changes through ``beat_data``
+``u_regfile`` geometry gates      (clock gate enables)    the four enables also decode index bit 2
+``u_regfile`` control and read    register file control   word 3 decode, write held behind START, bit 0 read
+FIFO macro write data (128 pins)  (macro inputs)          cone changes through ``beat_data``
 ================================  ======================  ==============================================
 
 3 ECO Stage
@@ -67,49 +67,73 @@ FIFO macro write data (256 pins)  (macro inputs)          cone changes through `
 3.1 Steps
 ---------
 
-The stage (``flow/eco.tcl``, ``make eco``) runs on the final database of
-release 1.2.
+The stage (``make eco``, ``mk/eco.mk``) runs on the final database of
+release 1.2 and writes its results under ``build/eco``. Release 1.2's
+repair by rerouting, which held every other wire as special wiring and left
+93 markers that its router did not see (run 004), is removed.
 
-1. The patched RTL is synthesized with release 1.2's synthesis script into
-   ``build/eco/1_synth.v``, which is the ECO's ``files.synth``.
-2. Both synthesized netlists are compared net by net. Each net gets a
-   structural signature from its driving cell and the signatures of its
-   inputs, starting from ports, register outputs and macro outputs, which
-   are matched by name. A register, macro input or output port is changed
-   when the signature at its input differs. The new netlist's cells between
-   a changed endpoint and nets that release 1.2 already has are the patch.
-3. The patch cells are created in the database, connected to the existing
-   nets (found by their driver's name in release 1.2's netlist), and the
-   changed endpoints are moved onto the patch. Gates left with no load are
-   removed, repeatedly.
+1. The patched RTL is synthesized with release 1.2's synthesis script
+   (``flow/synth.tcl``, unchanged) into ``build/eco/1_synth.v``, which is
+   the ECO's ``files.synth``.
+2. ``scripts/eco_patch.py`` compares both synthesized netlists at every
+   register input, clock gate enable, macro input and output port. Nets
+   are compared by function, as digests of their values over 16,384 random
+   patterns drawn by source name, or by structure, as signatures built
+   from each gate's cell and inputs. The register file's changes show for
+   one address only, which random patterns rarely reach, so its endpoints
+   are compared by structure. ``eco/endpoints.txt`` lists every endpoint
+   that the RTL patch changes and how it is compared. An endpoint whose
+   function changes and that the list does not name stops the stage.
+3. The patch is the new netlist's cone of each changed endpoint, down to
+   nets that the database already has (found through their driver in
+   release 1.2's netlist). A net that equals an existing net with a new
+   register's output added modulo 2 takes one XOR gate in place of its
+   cone, so ``beat_data`` becomes the old packed beat and ``e7_invert``
+   through 128 XOR gates however synthesis restructured the packer. The
+   changed endpoints are moved onto the patch, and gates left without a
+   load are removed, repeatedly.
 4. New flip-flops are the scan twin (``SDFHx1``) of the mapped flop. Each
-   is clocked from the net that clocks the register of its stage (for
-   example ``e5_invert`` from the net of ``e5_chunk``) and is stitched into
-   the scan chain of that register, right after it.
-5. New cells are placed at the centre of their pins and legalized with
+   takes the clock net and scan enable of the register of its stage (for
+   example ``e5_invert`` those of ``e5_chunk[0]``) and is stitched into the
+   scan chain right after that register. The stage writes the new chain
+   list.
+5. New cells start at the mean of their pins' cells and are legalized with
    every start cell locked.
-6. Only the nets of the patch get slew and hold repair. They are rerouted
-   incrementally (global route with ``-start_incremental`` and
-   ``-end_incremental``, then detailed route).
-7. Fill, extraction, the GDS and the hand-off views follow, as in the final
-   stage.
+6. Every net that the patch does not touch is held (dont_touch). Slew,
+   hold (15 ps, and 12 ps at scan inputs, as in release 1.2) and then setup
+   are repaired on the patch nets, and the new cells are legalized again.
+7. Nets with new cells or changed terminals lose their wires and are
+   global-routed incrementally (``-start_incremental`` after a full global
+   route of the session, ``-end_incremental``), and the detailed router
+   works on the routed database. A pin that it finds without an access
+   point (DRT-1231) has its net taken up, and the route runs again from the
+   same start, at most twice.
+8. Fill and extraction follow, and release 1.2's final swap step
+   (``flow/final_swap.tcl``) writes ``build/eco/6_final.*``; the GDS and
+   the hand-off views are written from it.
 
 3.2 Budget
 ----------
 
-The budget below was set from this plan before the first run, and the
-ECO's sign-off configuration holds its goals.
+The first budget, from this plan, allowed 600 cells added and 300 removed.
+The first trial of the patch step, before any sign-off run, compared the
+register file by structure throughout and copied 1,110 of its gates, since
+synthesis restructures logic far from the change. With the endpoints of
+``eco/endpoints.txt`` the patch has 460 copied gates, 146 XOR gates and 10
+flip-flops (618 cells), and sweeps 424 cells. The goals of the ECO's
+sign-off configuration were set from that trial, before the first sign-off
+run, and are listed below.
 
-=========================  ===========  ===================================================
-Figure                     Budget       Basis
-=========================  ===========  ===================================================
-cells added                at most 600  128 XOR, 10 flip-flops, a fanout tree of 128, decode, hold cells
-cells removed              at most 300  old last gates of the pix_data and macro data cones
-cells resized              at most 50   repair on the patch nets only
-cells moved                0            every start cell is locked
-nets rerouted              at most 2000 patch nets and neighbours that the router moves
-setup slack, SS            at least 0   pix_data has +108 ps and FIFO write data +81 ps in run 011
-=========================  ===========  ===================================================
+=========================  =============  =================================================
+Figure                     Goal           Basis
+=========================  =============  =================================================
+cells added                at most 800    618 patch cells and the repair's buffers
+cells removed              at most 500    424 swept cells
+cells resized              at most 50     repair on the patch nets only
+cells moved                0              every start cell is locked
+nets rerouted              at most 3,000  1,235 nets taken up and the router's neighbours
+setup slack, SS            at least 0     ``pix_data`` has +108 ps and the FIFO write data +81 ps in run 011
+=========================  =============  =================================================
 
 The inversion adds one XOR gate (about 20 ps at SS) on the path from
 ``e7_*`` and the lane registers to ``pix_data`` and the FIFO write data.

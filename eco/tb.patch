@@ -1,6 +1,6 @@
 diff -ruN a/tb/bwe_tb.sv b/tb/bwe_tb.sv
---- a/tb/bwe_tb.sv	2026-12-23 02:24:18.122072205 +0000
-+++ b/tb/bwe_tb.sv	2026-12-23 02:24:18.124468720 +0000
+--- a/tb/bwe_tb.sv
++++ b/tb/bwe_tb.sv
 @@ -22,6 +22,7 @@
    localparam logic [11:0] ADDR_ID          = 12'h000;
    localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -80,7 +80,7 @@ diff -ruN a/tb/bwe_tb.sv b/tb/bwe_tb.sv
          1: addr = 12'h048;
          2: addr = 12'h04C;
          3: addr = 12'h080;
-@@ -1917,6 +1941,213 @@
+@@ -1917,6 +1941,334 @@
    endtask
  
    // ===========================================================================
@@ -97,6 +97,81 @@ diff -ruN a/tb/bwe_tb.sv b/tb/bwe_tb.sv
 +    reg_expect(ADDR_PANEL_MODE, '1, value, what);
 +  endfunction
 +
++  // START cut by a fabric reset
++  localparam real FABRIC_PERIOD = 2.5;
++  localparam int  CUT_PANEL     = 4;
++  localparam int  CUT_LAST      = 4;
++
++  real core_rise = 0.0;
++
++  always @(posedge core_clk)
++    core_rise = $realtime;
++
++  // Time from a core edge to the fabric edge that is ahead cycles from now,
++  // as a fraction of the core period
++  function automatic real core_offset(int ahead);
++    real offset;
++    offset = ($realtime - core_rise + ahead * FABRIC_PERIOD) / core_period;
++    return offset - $floor(offset);
++  endfunction
++
++  // START of the cut panel behind a running panel on bank, with its data edge
++  // at offset and the reset first sampled cut edges after the data edge.
++  // Reports whether the core took it.
++  task automatic cut_start(int cut, real offset, int bank, output bit taken);
++    int         start;
++    int         status;
++    logic [2:0] state;
++    real        data_offset;
++    string      what;
++    string      outcome;
++
++    // Data edge at the chosen offset, two edges after the push
++    ahb_sync();
++    @(posedge fabric_clk);
++    while (core_offset(2) < offset - 0.1 || core_offset(2) >= offset + 0.1)
++      @(posedge fabric_clk);
++    data_offset = core_offset(2) * core_period;
++    what  = $sformatf("START cut %0d edges after its data edge, %0.3f ns behind a core edge", cut, data_offset);
++
++    // The last cut can meet the edge at which the START ends
++    start = ahb_push(1'b1, ADDR_CTRL, 32'h1, cut < CUT_LAST ? RESP_ABORT : RESP_ANY, what);
++    ahb_q_start[start % AHB_SLOTS]     = 1'b1;
++    ahb_q_must_wait[start % AHB_SLOTS] = 1'b1;
++    @(posedge fabric_clk);
++    if (!(ahb_addr_busy && ahb_addr_id == start))
++      fatal({what, ": address phase not in the cycle after the push"});
++
++    // Reset, then PANEL_MODE in the three cycles of the settle
++    wait_fabric(cut);
++    fabric_reset_req = 1'b1;
++    wait_fabric(3);
++    for (int cycle = 1; cycle <= 3; cycle++)
++      expect_mode(32'h0, $sformatf("PANEL_MODE in fabric cycle %0d after the reset, %s", cycle, what));
++    fabric_reset_req = 1'b0;
++    ahb_sync();
++
++    // Armed or not, once the request and ARMED have crossed
++    wait_fabric(8);
++    status = read_id(ADDR_STATUS, {"STATUS after the ", what});
++    expect_mode(32'h0, {"PANEL_MODE after the settle, ", what});
++    ahb_sync();
++    state = rdata_of(status)[2:0];
++    taken = state[1];
++    if (state != (3'b001 | 3'(bank << STATUS_ACTIVE_BANK)) && state != (3'b011 | 3'(bank << STATUS_ACTIVE_BANK)))
++      error($sformatf("%s: STATUS[2:0] %03b, running on bank %0d expected", what, state, bank));
++
++    // The register file never sees the data of a START cut at its data edge.
++    // Cut three edges later, the request has been high for more than the
++    // four core cycles in which the core takes it.
++    if (cut == 0 && taken)
++      error({what, ": taken by the core"});
++    if (cut >= 3 && !taken)
++      error({what, ": not taken by the core"});
++    outcome = taken ? "taken" : "not taken";
++    $display("%s: %s, %s", what, resp_name(result_of(start)), outcome);
++  endtask
++
 +  // Panels 0 to 5 are normal, inverted, normal, inverted, inverted, normal.
 +  // PANEL_MODE is written only where a check needs it, so every START after
 +  // the first arms a value that was written earlier, kept through a core
@@ -107,6 +182,10 @@ diff -ruN a/tb/bwe_tb.sv b/tb/bwe_tb.sv
 +    int     lines;
 +    int     released;
 +    int     first_write;
++    int     bank;
++    int     cut;
++    bit     taken;
++    int     taken_count = 0;
 +
 +    if (panel_count != INVERT_PANELS)
 +      fatal($sformatf("invert case needs %0d panels, has %0d", INVERT_PANELS, panel_count));
@@ -288,13 +367,55 @@ diff -ruN a/tb/bwe_tb.sv b/tb/bwe_tb.sv
 +    ahb_sync();
 +    $display("PANEL_MODE write in the first cycle after the fabric reset: %0d wait states",
 +             ahb_q_held[first_write % AHB_SLOTS]);
++
++    // Inverted panel 4 on bank 1 with PANEL_MODE from that write. Its last
++    // scanline is withheld, so it keeps running and a START behind it arms.
++    bank = 1;
++    load_mesh(CUT_PANEL, bank, 1'b1);
++    write_geometry(CUT_PANEL);
++    write_start(RESP_OKAY, "START of panel 4, PANEL_MODE written in the first cycle after the fabric reset");
++    ahb_sync();
++    $display("START of panel 4 whole: %0d wait states", ahb_q_held[(ahb_tail - 1) % AHB_SLOTS]);
++    band_append_panel(CUT_PANEL);
++    expect_append(CUT_PANEL);
++    lines_to_request += panel_lines[CUT_PANEL] - 1;
++    poll_status(32'h7, 32'h5, "panel 4 running on bank 1");
++
++    // Panel 4 again, its START cut by a fabric reset at each edge and offset
++    for (int index = 0; index < 2 * (CUT_LAST + 1); index++) begin
++      cut = index % (CUT_LAST + 1);
++      load_mesh(CUT_PANEL, 1 - bank, 1'b1);
++      write_mode(32'h1, "PANEL_MODE write of 1 before the cut START");
++      ahb_sync();
++      band_append_panel(CUT_PANEL);
++      expect_append(CUT_PANEL);
++      cut_start(cut, index <= CUT_LAST ? 0.2 : 0.7, bank, taken);
++      taken_count += taken;
++      if (taken) begin
++        write_start(RESP_ERROR, "START while the panel of the cut START is armed");
++      end else begin
++        write_mode(32'h1, "PANEL_MODE write of 1 after the cut START");
++        write_start(RESP_OKAY, "START after the cut START");
++      end
++      ahb_sync();
++      poll_status(32'h7, 32'h3 | (32'(bank) << STATUS_ACTIVE_BANK), "panel 4 armed behind panel 4");
++
++      // Switch, the new panel running with its last scanline withheld
++      lines_to_request += panel_lines[CUT_PANEL];
++      bank = 1 - bank;
++      poll_status(32'h7, 32'h1 | (32'(bank) << STATUS_ACTIVE_BANK), "panel 4 after the cut START running");
++    end
++    $display("%0d of %0d cut STARTs taken by the core", taken_count, 2 * (CUT_LAST + 1));
++    lines_to_request++;
++    wait_beats(exp_length, "panels behind the cut STARTs");
++    end_checks(bank);
 +  endtask
 +
 +  // ===========================================================================
    // Main
    // ===========================================================================
  
-@@ -1943,6 +2174,7 @@
+@@ -1943,6 +2295,7 @@
      case (test_name)
        "workload", "split", "split_first", "window", "panels", "mesh16": case_name = test_name;
        "ahb", "stall", "core_reset", "fabric_reset", "mesh":              case_name = "small";
@@ -302,7 +423,7 @@ diff -ruN a/tb/bwe_tb.sv b/tb/bwe_tb.sv
        default: fatal($sformatf("unknown test %s", test_name));
      endcase
      void'($value$plusargs("case=%s", case_name));
-@@ -2031,6 +2263,14 @@
+@@ -2031,6 +2384,14 @@
        conclude();
      end
    end

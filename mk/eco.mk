@@ -55,7 +55,7 @@ eco-synth: $(ECO_DIR)/1_synth.v
 ECO_PATCH_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/1_synth.v \
                    $(BUILD_DIR)/reports/scan_chains.tsv $(ECO_DIR)/1_synth.v $(FLOW_TCL) flow/eco.tcl \
                    scripts/eco_patch.py eco/endpoints.txt $(FUNC_SDC)
-ECO_ROUTE_INPUTS = $(ECO_DIR)/7_1_eco_repair.odb $(FLOW_TCL) flow/eco.tcl
+ECO_ROUTE_INPUTS = $(ECO_DIR)/7_1_eco_repair.odb $(FLOW_TCL) flow/eco.tcl eco/route_release.txt
 ECO_FINAL_INPUTS = $(ECO_DIR)/7_2_eco_route.odb $(FLOW_TCL) flow/eco.tcl flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
 
 $(ECO_DIR)/patch.sha: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/1_synth.v FORCE
@@ -65,7 +65,7 @@ $(ECO_DIR)/route.sha: $(ECO_DIR)/7_1_eco_repair.odb FORCE
 $(ECO_DIR)/final.sha: $(ECO_DIR)/7_2_eco_route.odb FORCE
 	$(call stamp,$(ECO_FINAL_INPUTS))
 
-$(ECO_DIR)/7_1_eco_repair.odb $(ECO_DIR)/reports/scan_chains.tsv &: $(ECO_DIR)/patch.sha
+$(ECO_DIR)/7_1_eco_repair.odb $(ECO_DIR)/reports/scan_chains.tsv $(ECO_DIR)/frozen_except.toml &: $(ECO_DIR)/patch.sha
 	@mkdir -p $(ECO_DIR)/reports
 	@date +%s > $(ECO_DIR)/eco_started
 	$(call run_logged,$(ECO_DIR)/eco_patch.log,env $(ECO_BASE_ENV) ECO_OLD_NETLIST=$(BUILD_DIR)/1_synth.v \
@@ -78,9 +78,11 @@ $(ECO_DIR)/7_1_eco_repair.odb $(ECO_DIR)/reports/scan_chains.tsv &: $(ECO_DIR)/p
 
 # The router can stop on a pin without access point (DRT-1231) on a net that
 # the patch did not touch. The nets of such pins are taken up and the route
-# runs again from the same start, at most twice.
+# runs again from the same start, at most twice. eco/route_release.txt holds
+# the pins that it stopped on in development, so that their nets are taken
+# up from the first pass.
 $(ECO_DIR)/7_2_eco_route.odb: $(ECO_DIR)/route.sha
-	@: > $(ECO_DIR)/reports/eco_route_release.txt
+	@cp eco/route_release.txt $(ECO_DIR)/reports/eco_route_release.txt
 	@for pass in 1 2 3; do \
 	  log=$(ECO_DIR)/eco_route_$$pass.log; \
 	  echo "detailed route, pass $$pass > $$log"; \
