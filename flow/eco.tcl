@@ -117,12 +117,13 @@ if {$step eq "repair"} {
   }
   legalize
 
+  # Every net is estimated from placement, as in the main flow's repair,
+  # whose margins allow for the change to extraction. With release 1.2's
+  # SPEF read over the estimates, a start net that the patch gave 128 new
+  # loads kept its old parasitics, and 256 pins came out at 520 ps of slew.
   set ::clock_tree_built 1
   read_constraints constraints/bwe_func.sdc
   estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $base/6_final.spef
-  }
   eco_figures $reports/eco_before.txt
 
   # Only the patch may change
