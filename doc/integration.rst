@@ -544,3 +544,40 @@ the figures of both sign-off runs and of the own scripts.
    * - ``core_clk`` skew at SS, limit 80 ps (``make clock-tree``)
      - 82.9 ps
      - 77.0 ps
+
+10 Release 1.3
+==============
+
+10.1 New register
+-----------------
+
+Release 1.3 adds ``PANEL_MODE`` at offset 0x00C, which release 1.2 left
+unmapped (interface specification, section 6.6). Its bit 0 ``INVERT``
+marks the next panel inverted: every pixel of that panel leaves the pixel
+port as 15 - g, for negative-working resists such as solder mask. The
+register is listed below.
+
+======  ============  ======  ======  ==========================================================
+Offset  Register      Bits    Access  Behavior
+======  ============  ======  ======  ==========================================================
+0x00C   PANEL_MODE    [0]     RW      reset to 0 by ``fabric_rst_n``, at the end of the settle after it
+0x00C   PANEL_MODE    [31:1]  RO      read 0, writes ignored
+======  ============  ======  ======  ==========================================================
+
+The driver writes ``PANEL_MODE`` with the geometry, before START, and a
+write during a START is held like a geometry write. START copies the value,
+so a write while a panel runs or is armed changes neither panel, and every
+START after a core reset takes the value again. Panels of either polarity
+run back to back with no idle scanline; the switch comes exactly at the
+first beat of the new panel. A driver that never writes 0x00C sees release
+1.2 bit for bit. A driver that wrote 0x00C as an unmapped address (allowed
+by release 1.2) now sets ``INVERT``. Release 1.2 reads the register as 0,
+so a driver that needs inverted panels reads it back after writing it.
+
+No port, pin, clock, reset or timing budget changes. The block's outline,
+pins, pin order, placement of every release 1.2 cell that the ECO kept and
+its clock tree are those of release 1.2, as the frozen check of the ECO's
+sign-off compares them. Release 1.2 has no spare cells, so the ECO adds and
+removes standard cells and reroutes nets: every layer of the GDS changes,
+and the LEF, Liberty, netlist, SPEF and SDC views are written anew from the
+ECO's database (``build/eco/views``).

@@ -438,9 +438,11 @@ def main():
             current = stack.pop()
             if current in resolved:
                 continue
+            # Constants by structure only: a rare decode reads as constant over
+            # random patterns, and was tied off so in the first trials.
             sig = new_sig[current]
-            if sig in constants:
-                resolved[current] = ("const", constants[sig])
+            if new_struct[current].startswith("const:"):
+                resolved[current] = ("const", int(new_struct[current][6]))
                 continue
             table, key = (old_by_struct, new_struct[current]) if mode == "structure" else (old_by_sig, sig)
             if key in table:
@@ -449,26 +451,6 @@ def main():
                     resolved[current] = ("db", found)
                     continue
                 unresolved_old += 1
-            # A net that equals an old net with a new register's output
-            # added modulo 2 takes one XOR gate, however synthesis built it.
-            if mode == "function":
-                taken = False
-                for register_net in new_outputs:
-                    for gate, value in (("XOR2x1_ASAP7_75t_R", new_values[current] ^ new_values[register_net]),
-                                        ("XNOR2x1_ASAP7_75t_R", ~(new_values[current] ^ new_values[register_net]))):
-                        key = hashlib.sha1(value.tobytes()).hexdigest()
-                        found = db_net_of_old(old_by_sig[key]) if key in old_by_sig else None
-                        if found is not None:
-                            resolved[current] = ("patch", current)
-                            xor_gates[current] = (gate, found, register_net)
-                            if register_net not in resolved:
-                                stack.append(register_net)
-                            taken = True
-                            break
-                    if taken:
-                        break
-                if taken:
-                    continue
             driver = new.driver.get(current)
             if driver is None:
                 raise ValueError("eco_patch: net %s of the new netlist has no driver" % current)
@@ -490,6 +472,30 @@ def main():
                     outputs_opened.append("%s/%s" % (name, pin))
                 resolved[current] = ("db", term.getNet())
                 continue
+            # A gate's net that equals an old net with a new register's
+            # output added modulo 2 takes one XOR gate, however synthesis
+            # built it. A constant is no such net: an inverter of a new
+            # register would otherwise hang on a tie cell.
+            if mode == "function":
+                taken = False
+                for register_net in new_outputs:
+                    for gate, value in (("XOR2x1_ASAP7_75t_R", new_values[current] ^ new_values[register_net]),
+                                        ("XNOR2x1_ASAP7_75t_R", ~(new_values[current] ^ new_values[register_net]))):
+                        key = hashlib.sha1(value.tobytes()).hexdigest()
+                        if key in constants or key not in old_by_sig:
+                            continue
+                        found = db_net_of_old(old_by_sig[key])
+                        if found is not None:
+                            resolved[current] = ("patch", current)
+                            xor_gates[current] = (gate, found, register_net)
+                            if register_net not in resolved:
+                                stack.append(register_net)
+                            taken = True
+                            break
+                    if taken:
+                        break
+                if taken:
+                    continue
             resolved[current] = ("patch", current)
             patch_cells[name] = master
             patch_modes[mode] += 1
@@ -653,6 +659,17 @@ def main():
                 if len(gone.getITerms()) == 0 and len(gone.getBTerms()) == 0:
                     odb.dbNet.destroy(gone)
             work.extend(inputs)
+
+    # Every net of the patch has one driver
+    for inst in cells_added + [flop for flop, _, _ in flops_added]:
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            drivers = [t for t in net.getITerms() if t.isOutputSignal()] + \
+                      [t for t in net.getBTerms() if t.getIoType() == "INPUT"]
+            if len(drivers) > 1:
+                raise ValueError("eco_patch: net %s has %d drivers" % (net.getName(), len(drivers)))
 
     # Starting places: the mean of the placed cells on each new cell's nets,
     # then a few rounds that take the new cells' own places into account

@@ -216,27 +216,33 @@ make ci
 ```
 
 `make ci` runs the sign-off checks lock, design, bench, coverage and
-mutants, the four-state reset run with its bad-input copies, the flow
-through global placement, `signoff run --early` on the placed database and
-the floorplan check with its bad-input copy. `.ci/run` calls it.
+mutants of release 1.2 and of the release 1.3 ECO configuration
+(`signoff/bwe_eco.toml`, on the patched copy that `make eco-src` applies
+under `build/eco/src`), the four-state reset run with its bad-input copies,
+the flow through global placement, `signoff run --early` on the placed
+database and the floorplan check with its bad-input copy. `.ci/run` calls
+it. The ECO's coverage and mutants run in CI, since they add about three
+minutes to it.
 
-`make signoff` rebuilds every stage to GDS and the hand-off views, then
-runs the own scripts and their bad-input twins (scan shift, scan enable,
-four-state, utilization, SLVT share, clock tree, bus plan, hold classes,
-views read-back) three at a time, each with its log in `build/own`, beside
-`signoff run signoff/bwe.toml`, and fails if any of them fails. On this
-machine run 011 took 1 h 11 min to GDS and the views (47 min of it in
-detailed routing), and the own scripts and the sign-off run about 20 min
-side by side.
+`make signoff` rebuilds release 1.2 to GDS and the hand-off views, runs the
+ECO stage on its final database and writes the ECO's GDS and views, then
+runs the own scripts of both databases three at a time, each with its log
+in `build/own`, beside `signoff run signoff/bwe.toml` and `signoff run
+signoff/bwe_eco.toml`, and fails if any of them fails. The own scripts of
+release 1.2 are scan shift, scan enable, four-state, utilization, SLVT
+share, clock tree, bus plan, hold classes and views read-back, with their
+bad-input twins; on the ECO's database the same scripts run as
+`eco-scan-shift` and so on. On this machine release 1.2 took 1 h 11 min to
+GDS and the views (run 011) and the ECO stage 31 min (run 012).
 
 Flow targets, each restarting from the stage whose input content changed:
 `make synth floorplan gp scan place cts grt route final gds`, then
 `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for both
-modes in `build/bwe/views`, doc/integration.rst section 8). Other targets:
-`make cases` (test cases from the model), `make report`, `make picture`,
-`make bus-plan RUN=name` (rewrites doc/bus_plan.rst), `make clock-tree`,
-`make hold-classes`, `make eco` (repair by rerouting on the routed database,
-outside the hand-off chain).
+modes in `build/bwe/views`, doc/integration.rst section 8). The ECO:
+`make eco-src eco-synth eco eco-gds eco-views` (results in `build/eco`,
+views in `build/eco/views`). Other targets: `make cases` (test cases from
+the model), `make report`, `make picture`, `make bus-plan RUN=name`,
+`make clock-tree`, `make hold-classes`.
 
 ## Tools
 
