@@ -118,22 +118,24 @@ repair by rerouting, which held every other wire as special wiring and left
 The first budget, from this plan, allowed 600 cells added and 300 removed.
 The first trial of the patch step, before any sign-off run, compared the
 register file by structure throughout and copied 1,110 of its gates, since
-synthesis restructures logic far from the change. With the endpoints of
-``eco/endpoints.txt`` the patch has 460 copied gates, 146 XOR gates and 10
-flip-flops (618 cells), and sweeps 424 cells. The goals of the ECO's
-sign-off configuration were set from that trial, before the first sign-off
-run, and are listed below.
+synthesis restructures logic far from the change. Listing only the
+register file's changed endpoints gave 618 cells added and 424 swept, and
+the goals of the ECO's sign-off configuration were set from that trial,
+before its first sign-off run, as listed below. That first sign-off showed
+that read data bits 14 to 0 and the state machine had been patched wrongly
+(runs/012_eco_development.rst); patched by structure, they take 713 of the
+patch's gates, and run 012 misses three of the goals.
 
-=========================  =============  =================================================
-Figure                     Goal           Basis
-=========================  =============  =================================================
-cells added                at most 800    618 patch cells and the repair's buffers
-cells removed              at most 500    424 swept cells
-cells resized              at most 50     repair on the patch nets only
-cells moved                0              every start cell is locked
-nets rerouted              at most 3,000  1,235 nets taken up and the router's neighbours
-setup slack, SS            at least 0     ``pix_data`` has +108 ps and the FIFO write data +81 ps in run 011
-=========================  =============  =================================================
+=========================  =============  ===========================
+Figure                     Goal           Run 012
+=========================  =============  ===========================
+cells added                at most 800    1,192 (missed)
+cells removed              at most 500    866 (missed)
+cells resized              at most 50     12
+cells moved                0              0
+nets rerouted              at most 3,000  3,029 (missed)
+setup slack, SS            at least 0     +13.2 ps
+=========================  =============  ===========================
 
 The inversion adds one XOR gate (about 20 ps at SS) on the path from
 ``e7_*`` and the lane registers to ``pix_data`` and the FIFO write data.

@@ -500,12 +500,11 @@ items that stay open are listed below; ``signoff/pending`` is empty.
      - Run 011, ``make clock-tree``: 77.0 ps, 3.0 ps under the limit. The
        earliest sinks are the macro clock pins (265.6 ps).
      - 80 ps
-   * - Repair on the routed database
-     - ``make eco`` (``flow/eco.tcl``) stays outside the hand-off chain: on
-       the run-003 database it left 93 DRC markers beside the wires that it
-       held. The final stage's flavor swaps take the last setup misses and
-       the early macro clocks instead.
-     - none
+   * - Release 1.3 (the ECO)
+     - Sign-off of run 012 failed on frozen, clocks, electrical, goals and
+       record (section 10.2); the hand-off views of this document are
+       release 1.2's.
+     - SIGNOFF PASS
    * - Standard cells
      - Run 011: 76,288 synthesized and 77,380 placed, 2,323 of them hold
        cells (release 1.1: 5,110). Keeping every register of the RTL costs
@@ -581,3 +580,16 @@ sign-off compares them. Release 1.2 has no spare cells, so the ECO adds and
 removes standard cells and reroutes nets: every layer of the GDS changes,
 and the LEF, Liberty, netlist, SPEF and SDC views are written anew from the
 ECO's database (``build/eco/views``).
+
+10.2 Status
+-----------
+
+The ECO's database (run 012, ``runs/012_eco_development.rst``, flow of
+commit bfbf645 on run 011's database) is not signed off, so the views of
+sections 7 and 8 stay those of release 1.2 for integration. Its sign-off
+passed equiv, rtl, gatesim, slack in both modes at every corner, routing,
+DRC, LVS and IR (2.76%, 164.1 mW), and failed on two clock buffers that its
+final swaps changed, 23 clock pins at up to 109.3 ps of slew at TT, 4 data
+pins at up to 344.2 ps at SS, 4 ``ahb_hwdata`` ports that reach patch gates
+without a buffer, and its goals for cells and nets. Setup is +13.2 ps at SS
+and hold +5.0 ps at FF. ``signoff/pending`` lists each miss with its cause.

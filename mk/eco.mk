@@ -145,8 +145,8 @@ eco-utilization eco-vt-share eco-clock-tree: eco-%: $(ECO_DIR)/6_final.odb
 	$(MAKE) --no-print-directory $* $(ECO_MEASURE_VARS)
 
 # The bus plan of the hand-off comes from the ECO's database.
-eco-bus-plan: $(ECO_DIR)/6_final.odb $(ECO_DIR)/1_synth.v
-	$(MAKE) --no-print-directory bus-plan $(ECO_MEASURE_VARS) BUS_PLAN_UNITS=$(ECO_DIR)/1_synth_unit_map.txt \
+eco-bus-plan: $(ECO_DIR)/6_final.odb $(ECO_DIR)/unit_map.txt
+	$(MAKE) --no-print-directory bus-plan $(ECO_MEASURE_VARS) BUS_PLAN_UNITS=$(ECO_DIR)/unit_map.txt \
 	  BUS_PLAN_DOC=doc/bus_plan.rst
 
 eco-hold-classes: $(ECO_DIR)/6_final.odb
@@ -155,3 +155,20 @@ eco-hold-classes: $(ECO_DIR)/6_final.odb
 
 eco-views-check: eco-views
 	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(ECO_DIR)/views
+
+# ------------------------------------------------------------------------------
+# Unit map and layout picture of the ECO's database
+# ------------------------------------------------------------------------------
+
+# Start cells keep release 1.2's synthesis names, so the unit map is release
+# 1.2's with the ECO's new registers added. Patch cells take their unit from
+# the cell that drives them, as repair buffers do.
+$(ECO_DIR)/unit_map.txt: $(BUILD_DIR)/1_synth_unit_map.txt $(ECO_DIR)/1_synth.v $(ECO_DIR)/reports/scan_chains.tsv
+	{ cat $(BUILD_DIR)/1_synth_unit_map.txt; \
+	  grep -F -f <(sed -n 's/^[0-9]*\t[a-z_]*\t[0-9]*\t//p' $(ECO_DIR)/reports/scan_chains.tsv | tr -d '\\' | grep -v -x -F -f <(cut -d' ' -f1 $(BUILD_DIR)/1_synth_unit_map.txt)) \
+	    $(ECO_DIR)/1_synth_unit_map.txt; } > $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/6_final.odb $(ECO_DIR)/unit_map.txt
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO_DIR)/6_final.odb PICTURE_UNITS=$(ECO_DIR)/unit_map.txt \
+	  PICTURE_PNG=$(ECO_DIR)/bwe_layout.png

@@ -101,3 +101,53 @@ that state, and the bits were not listed. They are listed now, by
 structure. The patch grew to 982 copied gates (713 of them in the register
 file), 128 XOR gates and 10 flip-flops (1,121 cells added, 866 removed),
 over the goals of 800 and 500 that the first trial had set.
+
+Final database and sign-off
+---------------------------
+
+With both fixes the stage ran from synthesis to GDS and views in one
+``make eco-gds eco-views`` on run 011's database (flow of commit bfbf645):
+patch and repair about 6 minutes, detailed route 27.1 minutes (0 markers after
+four iterations, 3,388 after the first), fill, extraction and swaps 2
+minutes; the stage's own timer read 2,076 s. ``signoff run
+signoff/bwe_eco.toml`` then ended in::
+
+    SIGNOFF FAIL bwe-eco (not signed off): 25 passed; failed: frozen, clocks, electrical, goals, record
+    fail clock_tree: 2 changes: clock_chain_206 (was BUFx4_ASAP7_75t_L ... is BUFx4_ASAP7_75t_SL ...), clock_chain_456 (...)
+    fail slew/func/SS: 4 pins over; worst u_coordgen.next_source_rows[1]$_DFF_P_/D 0.3442 ns (at most 0.32)
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: ahb_hwdata[11], ahb_hwdata[13], ahb_hwdata[14], ahb_hwdata[7]
+    fail slew/func/TT: 109.34 ps (at most 60), u_coordgen.next_cell_lines[9]$_DFF_P_/CLK; 23 of 11960 pins over
+    fail cells_added: 1192 (at most 800)
+    fail cells_removed: 866 (at most 500)
+    fail nets_rerouted: 3029 (at most 3000)
+
+The figures of both databases are listed below.
+
+=============================  ======================  ======================
+Figure                         Release 1.2 (run 011)   Release 1.3 ECO (run 012)
+=============================  ======================  ======================
+Cells added                    --                      1,192
+Cells removed                  --                      866
+Cells resized                  --                      12
+Start cells moved              --                      0
+Nets rerouted                  --                      3,029
+Setup at SS                    +11.1 ps                +13.2 ps
+Setup at FF                    +209.0 ps               +212.0 ps
+Hold at SS and FF              +25.1 and +4.7 ps       +24.8 and +5.0 ps
+Clock insertion and skew, SS   342.6 and 77.0 ps       341.7 and 75.6 ps
+Clock pin slew, TT             50.2 ps                 109.3 ps
+Hold cells                     2,323                   2,326
+DRC markers (router, deck)     0 and 0                 0 and 0
+Static IR drop, worst rail     2.76%                   2.76% (19.3 mV)
+Power, workload at TT          164.0 mW                164.1 mW
+Placed cells                   77,380                  77,706
+ECO stage wall time            --                      34.6 min
+=============================  ======================  ======================
+
+The own scripts on the ECO's database: scan shift through all 8 chains
+(3,890 cycles), scan enable, four-state on the patched RTL, utilization,
+SLVT share, clock tree, hold classes and views read-back passed. The bus
+plan failed: its trace of ``beat_data`` does not pass the XOR gates. Each
+miss stands in ``signoff/pending`` with its cause. Not run: the one
+clean-checkout ``make signoff`` of both releases, and ``signoff run
+--release`` on either configuration.

@@ -29,3 +29,5 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 010,b5e1a0e,24,550,first release build of 1.2: hold at FF -9.6 ps after routing stopped the final stage,+6.2,,-9.6,0,0,,,,010_release_attempt.rst
 011a,431153a,24,550,global route with repair (release 1.2),+20.8,,+10.1,0,,,,,011_release.rst
 011b,431153a,24,550,detailed route and final stage (release 1.2; sign-off PASS),+11.1,0,+4.7,0,0,77380,11321.9,51.1,011_release.rst
+012a,bfbf645,24,550,ECO patch and repair on run 011's database (1121 patch cells; 866 swept; placement estimates),+11.2,,+11.1,,,,,,012_eco_development.rst
+012b,bfbf645,24,550,ECO detailed route and final stage (release 1.3; sign-off FAIL: frozen clocks electrical goals record),+13.2,0,+5.0,0,0,77706,11367,,012_eco_development.rst

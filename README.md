@@ -10,14 +10,15 @@ loads the mesh and panel geometry over AHB-Lite. The block is hardened flat
 in ASAP7 at 943 ps (1.06 GHz) as the level `bwe`, with 20 SRAM macros and
 `LANES` = 24 smoothing lanes.
 
-![Final layout, release 1.2 (run 011)](doc/bwe_routed.png)
+![Final layout, release 1.3 ECO (run 012)](doc/bwe_routed.png)
 
-The picture shows the final database of release 1.2 (run 011, commit
-431153a) with one color for each unit. Cells that synthesis renamed take
+The picture shows the ECO's final database (release 1.3, run 012, flow of
+commit bfbf645, on run 011's database) with one color for each unit; patch
+cells take the unit of the cell that drives them (`make eco-picture`). Cells that synthesis renamed take
 their unit from the synthesis unit map, clones of a clock gate take the
 gate's unit, and repair buffers the unit of the cell that drives them. SRAM
 macros are grey; clock tree, hold and port buffers have colors of their own
-(`make picture`, `mk/picture.mk`).
+(`mk/picture.mk`).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 contention cases are in [doc/interface.rst](doc/interface.rst), the
@@ -25,6 +26,83 @@ hand-off to the level above is [doc/integration.rst](doc/integration.rst),
 the bus plan is [doc/bus_plan.rst](doc/bus_plan.rst), and the design review
 table is [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/).
+
+## Release 1.3
+
+Release 1.3 adds inverted panels: `PANEL_MODE.INVERT` at offset 0x00C marks
+the next panel inverted, and every pixel of it leaves the port as 15 - g
+(doc/spec.rst section 9.1, doc/interface.rst section 6.6). It is made as a
+functional ECO on the routed database of release 1.2, which stays exactly
+buildable: the RTL, bench and flow scripts of release 1.2 are unchanged,
+and the RTL, bench and model changes are patches in `eco/` that
+`make eco-src` applies to a copy under `build/eco/src`. The ECO stage
+(`make eco`, doc/eco.rst section 3) synthesizes the patched RTL with
+release 1.2's script, finds the changed endpoints (`eco/endpoints.txt`,
+`scripts/eco_patch.py`), copies their cones into the final database with
+one XOR gate for each bit of the packed beat, stitches the 10 new
+flip-flops into the scan chains beside the register of their stage,
+repairs only the patch nets, reroutes incrementally and writes fill, GDS
+and views from `build/eco`. Release 1.2 has no spare cells, so the ECO
+adds and removes standard cells and reroutes nets: it changes every layer,
+base layers included. The design review of the change is section 2 of
+doc/design_review.rst (E1 to E14).
+
+**Release 1.3 is not signed off.** The ECO stage was brought up and run on
+the final database of run 011 (run 012, [runs/012_eco_development.rst](runs/012_eco_development.rst)),
+with the flow of commit bfbf645. A clean rebuild of release 1.2 from commit
+cdbf5ef gave byte-identical synthesized netlist, scan chains, floorplan,
+placed, clock-tree and globally routed databases before it was stopped, so
+run 012 starts from the database that `make signoff` builds. The one
+uninterrupted `make signoff` from a clean checkout that builds both
+databases and runs both configurations was not run: it takes about 3.5
+hours here, and the ECO's database changed until the end of this work.
+`signoff run signoff/bwe_eco.toml` on run 012's database ended in SIGNOFF
+FAIL; what failed stands in `signoff/pending` with its figure and cause,
+and is summarized under "Closed and open". `signoff run --release` was not
+run on either configuration in this work. Release 1.2 stays signed off
+(below).
+
+ECO figures (run 012, flow of commit bfbf645, on run 011's database):
+
+| Figure | Goal | Release 1.2 (run 011) | Release 1.3 ECO (run 012) |
+|---|---|---|---|
+| Cells added | at most 800 | | **1,192** (1,121 patch cells, 71 repair cells) |
+| Cells removed | at most 500 | | **866** |
+| Cells resized | at most 50 | | 12 |
+| Start cells moved | 0 | | 0 |
+| Nets rerouted | at most 3,000 | | **3,029** |
+| Setup at SS, extracted | >= 0 ps | +11.1 ps | +13.2 ps |
+| Setup at FF | >= 0 ps | +209.0 ps | +212.0 ps (final stage) |
+| Hold at SS and FF | >= 0 ps | +25.1 and +4.7 ps | +24.8 and +5.0 ps |
+| Clock insertion and skew, SS | <= 350 and 80 ps | 342.6 and 77.0 ps | 341.7 and 75.6 ps (make eco-clock-tree); sign-off skew 79.7 ps |
+| Hold cells | none | 2,323 | 2,326 |
+| DRC markers after routing, DRC deck | 0 | 0 | 0 after 4 iterations (27 min); deck 0 |
+| Slew at every pin, SS | <= 320 ps | 291 ps | **344.2 ps, 4 pins over** |
+| Clock pin slew, TT | <= 60 ps | 50.2 ps | **109.3 ps, 23 pins over** |
+| Placed cells | about 50,000 | 77,380 | 77,706 |
+| Static IR drop, worst rail | <= 3% | 2.76% (VDD) | 2.76% (19.3 mV) |
+| Power, workload at TT | none | 164.0 mW | 164.1 mW |
+| ECO stage wall time | none | | 34.6 min, 27.1 of it in detailed routing |
+
+Sign-off of run 012's database (`signoff run signoff/bwe_eco.toml`, flow of
+commit bfbf645): `SIGNOFF FAIL bwe-eco: 25 passed; failed: frozen, clocks,
+electrical, goals, record`. Passed among others: equiv (the ECO database
+against the resynthesized netlist), rtl (against the patched RTL), gatesim
+(every run on both netlists), bench (the patched bench with its invert
+run), coverage and mutants on the patched RTL (99.5% lines, 98.2% branches;
+28 of 30 and 19 of 20, the same three survivors as release 1.2, none in the
+new logic), crossings with the new `PANEL_MODE` entry, slack in both modes
+at every corner, routing, DRC, LVS and IR. The own scripts on the ECO's
+database passed: scan shift through all 8 chains with the new flip-flops
+(3,890 cycles), scan enable, four-state on the patched RTL, utilization,
+SLVT share, clock tree (341.7 and 75.6 ps), hold classes and the views
+read-back; the bus plan did not (`signoff/pending`).
+
+Release 1.2's bench, unchanged, passes 11 of its 12 runs on the patched RTL
+(the extra bench of the ECO configuration). Its `ahb` run fails there by the
+change itself: it writes all ones to 0x00C as an unmapped address and
+expects 0 back, and 0x00C is `PANEL_MODE` now. The patched bench probes
+0x050 instead (design review finding E8).
 
 ## Release 1.2
 
@@ -46,8 +124,8 @@ Its record, `runs/signoff.csv`, is commit 70e0718.
 (record included), and again at commit 2adcf64, which adds the records and
 documents of this release and empties `signoff/pending`, with the same
 result. Every own script of `make signoff` passed, among them
-`make clock-tree` (insertion 342.6 ps, skew 77.0 ps). `signoff/pending` is
-empty. What stays open beyond the sign-off is listed under "Closed and
+`make clock-tree` (insertion 342.6 ps, skew 77.0 ps). `signoff/pending`
+holds no row of `bwe`. What stays open beyond the sign-off is listed under "Closed and
 open" below.
 
 Against release 1.1 (run 007, commit fc053ba) release 1.2 changes:
@@ -175,7 +253,7 @@ bench, design, crossings, coverage, grid, equiv, rtl, lvs, power, macros,
 parasitics, electrical, slack, corners, gatesim, ir, exceptions, clocks,
 constrained, sdc, routing, drc, mutants and goals (frozen, antenna,
 rebuilt, levels and faults do not apply to this block). `signoff/pending`
-is empty.
+holds no row of `bwe`; its rows are the ECO's.
 
 Open, with their figures:
 
@@ -192,11 +270,15 @@ Open, with their figures:
   paths: the worst setup path of run 011 (+11.1 ps) launches through two
   chain buffers that its capture branch does not have
   (`runs/011_reports/timing.txt`).
-- The repair by rerouting on the routed database (`make eco`,
-  `flow/eco.tcl`) is outside the hand-off chain: on the run-003 database it
-  left 93 DRC markers beside wires that it held, and 169 scan enable pins
-  above 320 ps. The last misses are fixed by flavor swaps in the final stage
-  instead, which need no new wire.
+- Release 1.3 (the ECO) is not signed off: its sign-off of run 012 failed
+  on frozen (two clock buffers swapped by the final stage), clocks (clock
+  pin slew 109.3 ps at TT where the new flip-flops joined their leaf nets),
+  electrical (4 pins up to 344.2 ps, and 4 `ahb_hwdata` ports without a
+  buffer ahead of patch gates), goals (1,192 cells added, 866 removed and
+  3,029 nets rerouted against 800, 500 and 3,000) and record; the bus plan
+  does not trace through the ECO's XOR gates; and the one clean-checkout
+  `make signoff` of both releases has not run. Each stands in
+  `signoff/pending` with its cause.
 - Hold repair still pads every endpoint other than a scan input to 15 ps,
   so most of its 2,323 cells sit on endpoints that were positive before
   repair.
