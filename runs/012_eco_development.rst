@@ -7,11 +7,12 @@ Run 012: ECO stage development
 ==============================
 
 The ECO stage of release 1.3 was brought up on the final database of run
-011 (release 1.2, commit 431153a). The release build of run 013 later
-rebuilt that database from a clean checkout, and its synthesized netlist,
-scan chain list, floorplan, placed and clock-tree databases were byte for
-byte those of run 011, so the trials below ran on the same start as the
-release.
+011 (release 1.2, commit 431153a). Two clean-checkout ``make signoff``
+runs, at commits cdbf5ef and 8ceb8d5, were stopped in release 1.2's
+detailed routing once the ECO flow had to change. Their synthesized
+netlist, scan chain list, floorplan, placed, clock-tree and (at 8ceb8d5)
+globally routed databases were byte for byte those of run 011, so the
+trials below ran on the start that ``make signoff`` builds.
 
 Finding the patch
 -----------------

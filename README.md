@@ -49,10 +49,11 @@ doc/design_review.rst (E1 to E14).
 
 **Release 1.3 is not signed off.** The ECO stage was brought up and run on
 the final database of run 011 (run 012, [runs/012_eco_development.rst](runs/012_eco_development.rst)),
-with the flow of commit bfbf645. A clean rebuild of release 1.2 from commit
-cdbf5ef gave byte-identical synthesized netlist, scan chains, floorplan,
-placed, clock-tree and globally routed databases before it was stopped, so
-run 012 starts from the database that `make signoff` builds. The one
+with the flow of commit bfbf645. A clean-checkout `make signoff` at commit
+8ceb8d5, stopped in detailed routing once the ECO flow had to change, had
+rebuilt release 1.2's synthesized netlist, scan chain list, floorplan,
+placed, clock-tree and globally routed databases byte for byte as run 011
+had them, so run 012 starts from the database that `make signoff` builds. The one
 uninterrupted `make signoff` from a clean checkout that builds both
 databases and runs both configurations was not run: it takes about 3.5
 hours here, and the ECO's database changed until the end of this work.
