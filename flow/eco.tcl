@@ -83,6 +83,13 @@ if {$step eq "open"} {
   # step, as in the main flow.
   remove_fillers
 
+  # The clocks are defined ahead of the global route, so that the clock nets
+  # that take new flip-flops are routed on the clock layers. In run 012 they
+  # were defined only in the repair step, and 23 clock pins came out at up to
+  # 109 ps of slew at TT on leaf nets rerouted as signal nets.
+  set ::clock_tree_built 1
+  read_constraints constraints/bwe_func.sdc
+
   # The incremental route needs the global routes of the unchanged nets in
   # the session. Without them it sent every net through the maze router
   # (over 15 minutes), where a full global route takes 21 s.
@@ -121,8 +128,6 @@ if {$step eq "repair"} {
   # whose margins allow for the change to extraction. With release 1.2's
   # SPEF read over the estimates, a start net that the patch gave 128 new
   # loads kept its old parasitics, and 256 pins came out at 520 ps of slew.
-  set ::clock_tree_built 1
-  read_constraints constraints/bwe_func.sdc
   estimate_parasitics -placement
   eco_figures $reports/eco_before.txt
 
@@ -142,8 +147,11 @@ if {$step eq "repair"} {
     }
   }
 
+  # Slew is repaired 30% below the limit, as in the main flow's repair at
+  # global route. Without a margin, run 012 left 4 pins at up to 344 ps at
+  # SS after extraction, against the 320 ps limit.
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
+  repair_design -slew_margin 30
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
   # Hold margins as in the main flow's repair after the tree
@@ -274,8 +282,9 @@ if {$step eq "route"} {
 # Fill and extraction
 # ------------------------------------------------------------------------------
 
-# The result is written under the names of the main flow's fill stage, so
-# that its flavor swap step (flow/final_swap.tcl) makes the final database.
+# The filled database and its extraction are written under the names of the
+# main flow's fill stage. The ECO's own swap step below then makes the final
+# database.
 if {$step eq "final"} {
   read_db $build/7_2_eco_route.odb
   setup_design
@@ -301,4 +310,147 @@ if {$step eq "final"} {
     read_spef -corner $corner $build/5_3_fill.spef
   }
   eco_figures $reports/eco_unswapped.txt
+}
+
+# ------------------------------------------------------------------------------
+# Flavor swaps for the last setup misses
+# ------------------------------------------------------------------------------
+
+# As the main flow's swap step (flow/final_swap.tcl), the cells on paths
+# within 5 ps of a setup miss at SS take their SLVT twin, in up to four
+# rounds, on the filled database: a twin shares footprint and pins, so no
+# wire changes. Two things differ, since the clock tree of release 1.2 stays
+# as it was. The early macro clocks are not stepped, and no cell of the
+# clock network is swapped: in run 012 the main flow's step gave two clock
+# chain buffers their SLVT twins, since a path from a macro's clock pin
+# passes them.
+if {$step eq "swap"} {
+  read_db $build/5_3_fill.odb
+  setup_design
+  set ::clock_tree_built 1
+  read_constraints constraints/bwe_func.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/5_3_fill.spef
+  }
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+
+  # Clock network: every cell found backwards from a clock pin of a flop,
+  # clock gate or macro, through buffers, inverters and the clock inputs of
+  # the gates.
+  set clock_cells {}
+  set work {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      if {[$mterm getSigType] eq "CLOCK" || ([$master isBlock] && [$mterm getName] in {clk rclk})} {
+        lappend work [$term getNet]
+      }
+    }
+  }
+  set seen_nets {}
+  while {[llength $work]} {
+    set net  [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $seen_nets [$net getId]]} {
+      continue
+    }
+    dict set seen_nets [$net getId] 1
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set driver [$term getInst]
+      set cell [[$driver getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL)} $cell] || [[$driver getMaster] isBlock]} {
+        error "eco swap: clock net [$net getName] is driven by the register or macro [$driver getName]"
+      }
+      dict set clock_cells [$driver getName] 1
+      foreach input [$driver getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        if {[regexp {^ICG} $cell] && [[$input getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lappend work [$input getNet]
+      }
+    }
+  }
+  puts "eco swap: [dict size $clock_cells] cells in the clock network"
+  if {[dict size $clock_cells] < 100} {
+    error "eco swap: only [dict size $clock_cells] clock network cells found"
+  }
+
+  set swapped {}
+  set clock_skipped {}
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner ss -slack_max 5.0 -group_path_count 200 -endpoint_path_count 4]
+    set count 0
+    foreach path $paths {
+      foreach pin [[$path path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF|ICG)} $cell]} {
+          continue
+        }
+        if {[dict exists $clock_cells [$inst getName]]} {
+          dict set clock_skipped [$inst getName] 1
+          continue
+        }
+        set twin [$db findMaster ${cell}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        if {![dict exists $swapped [$inst getName]]} {
+          dict set swapped [$inst getName] $master
+        }
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+    puts "eco swap: round $round, $count cells to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+
+  foreach corner {ss ff} {
+    if {[worst_slack -corner $corner -min] < 0} {
+      error "eco swap: hold at $corner below 0 ps after the swaps"
+    }
+  }
+
+  set report [open $reports/final_swap.txt w]
+  puts $report [format "%-60s %s" cell "from"]
+  dict for {name master} $swapped {
+    puts $report [format "%-60s %s" $name $master]
+  }
+  puts $report "\n[dict size $swapped] data cells swapped to SLVT; [dict size $clock_skipped] clock network cells on the paths left as they were"
+  close $report
+
+  write_db  $build/6_final.odb
+  write_def $build/6_final.def
+  write_verilog $build/6_final.v
+  file copy -force $build/5_3_fill.spef $build/6_final.spef
+  # The copy takes the date of the final database, since the bus plan
+  # rejects a SPEF older than its database.
+  file mtime $build/6_final.spef [clock seconds]
+
+  eco_figures $reports/final.txt
+  report_tns >> $reports/final.txt
+  report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/final_setup.txt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/final_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 }

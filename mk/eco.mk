@@ -48,15 +48,19 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.sha
 
 eco-synth: $(ECO_DIR)/1_synth.v
 
+# The unit map is written by synthesis beside the netlist.
+$(ECO_DIR)/1_synth_unit_map.txt: $(ECO_DIR)/1_synth.v
+
 # ------------------------------------------------------------------------------
 # Patch, repair, route and final database
 # ------------------------------------------------------------------------------
 
 ECO_PATCH_INPUTS = $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/1_synth.v \
-                   $(BUILD_DIR)/reports/scan_chains.tsv $(ECO_DIR)/1_synth.v $(FLOW_TCL) flow/eco.tcl \
+                   $(BUILD_DIR)/reports/scan_chains.tsv $(ECO_DIR)/1_synth.v $(ECO_DIR)/1_synth_unit_map.txt \
+                   $(FLOW_TCL) flow/eco.tcl \
                    scripts/eco_patch.py eco/endpoints.txt $(FUNC_SDC)
 ECO_ROUTE_INPUTS = $(ECO_DIR)/7_1_eco_repair.odb $(FLOW_TCL) flow/eco.tcl eco/route_release.txt
-ECO_FINAL_INPUTS = $(ECO_DIR)/7_2_eco_route.odb $(FLOW_TCL) flow/eco.tcl flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
+ECO_FINAL_INPUTS = $(ECO_DIR)/7_2_eco_route.odb $(FLOW_TCL) flow/eco.tcl $(FUNC_SDC)
 
 $(ECO_DIR)/patch.sha: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/1_synth.v FORCE
 	$(call stamp,$(ECO_PATCH_INPUTS))
@@ -65,11 +69,12 @@ $(ECO_DIR)/route.sha: $(ECO_DIR)/7_1_eco_repair.odb FORCE
 $(ECO_DIR)/final.sha: $(ECO_DIR)/7_2_eco_route.odb FORCE
 	$(call stamp,$(ECO_FINAL_INPUTS))
 
-$(ECO_DIR)/7_1_eco_repair.odb $(ECO_DIR)/reports/scan_chains.tsv $(ECO_DIR)/frozen_except.toml &: $(ECO_DIR)/patch.sha
+$(ECO_DIR)/7_1_eco_repair.odb $(ECO_DIR)/reports/scan_chains.tsv $(ECO_DIR)/frozen_except.toml \
+  $(ECO_DIR)/reports/eco_unit_map.txt &: $(ECO_DIR)/patch.sha
 	@mkdir -p $(ECO_DIR)/reports
 	@date +%s > $(ECO_DIR)/eco_started
 	$(call run_logged,$(ECO_DIR)/eco_patch.log,env $(ECO_BASE_ENV) ECO_OLD_NETLIST=$(BUILD_DIR)/1_synth.v \
-	  ECO_NEW_NETLIST=$(ECO_DIR)/1_synth.v ECO_CHAINS_IN=$(BUILD_DIR)/reports/scan_chains.tsv \
+	  ECO_NEW_NETLIST=$(ECO_DIR)/1_synth.v ECO_NEW_UNIT_MAP=$(ECO_DIR)/1_synth_unit_map.txt ECO_CHAINS_IN=$(BUILD_DIR)/reports/scan_chains.tsv \
 	  ECO_CHAINS_OUT=$(ECO_DIR)/reports/scan_chains.tsv ECO_REPORT_DIR=$(ECO_DIR)/reports ECO_ENDPOINTS=eco/endpoints.txt \
 	  openroad -python -no_init -exit scripts/eco_patch.py)
 	@grep -q "^ERROR" $(ECO_DIR)/eco_patch.log && { tail -30 $(ECO_DIR)/eco_patch.log; exit 1; } || true
@@ -96,7 +101,7 @@ $(ECO_DIR)/7_2_eco_route.odb: $(ECO_DIR)/route.sha
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef &: $(ECO_DIR)/final.sha
 	$(call run_logged,$(ECO_DIR)/eco_final.log,env ECO_STEP=final $(ECO_BASE_ENV) $(OPENROAD) flow/eco.tcl)
-	$(call run_logged,$(ECO_DIR)/final_swap.log,env BUILD_DIR=$(ECO_DIR) FINAL_STEP=swap $(OPENROAD) flow/final.tcl)
+	$(call run_logged,$(ECO_DIR)/eco_swap.log,env ECO_STEP=swap $(ECO_BASE_ENV) $(OPENROAD) flow/eco.tcl)
 	@echo "ECO stage wall time s: $$(( $$(date +%s) - $$(cat $(ECO_DIR)/eco_started) ))" | tee $(ECO_DIR)/reports/eco_time.txt
 	@cat $(ECO_DIR)/reports/eco_unswapped.txt $(ECO_DIR)/reports/final_swap.txt $(ECO_DIR)/reports/final.txt
 
@@ -161,10 +166,11 @@ eco-views-check: eco-views
 # ------------------------------------------------------------------------------
 
 # Start cells keep release 1.2's synthesis names, so the unit map is release
-# 1.2's with the ECO's new registers added. Patch cells take their unit from
-# the cell that drives them, as repair buffers do.
-$(ECO_DIR)/unit_map.txt: $(BUILD_DIR)/1_synth_unit_map.txt $(ECO_DIR)/1_synth.v $(ECO_DIR)/reports/scan_chains.tsv
-	{ cat $(BUILD_DIR)/1_synth_unit_map.txt; \
+# 1.2's with the ECO's new registers and its patch gates added (the patch
+# step writes the patch gates' units, from the new netlist).
+$(ECO_DIR)/unit_map.txt: $(BUILD_DIR)/1_synth_unit_map.txt $(ECO_DIR)/1_synth.v $(ECO_DIR)/reports/scan_chains.tsv \
+                         $(ECO_DIR)/reports/eco_unit_map.txt
+	{ cat $(BUILD_DIR)/1_synth_unit_map.txt; grep -v '^#' $(ECO_DIR)/reports/eco_unit_map.txt; \
 	  grep -F -f <(sed -n 's/^[0-9]*\t[a-z_]*\t[0-9]*\t//p' $(ECO_DIR)/reports/scan_chains.tsv | tr -d '\\' | grep -v -x -F -f <(cut -d' ' -f1 $(BUILD_DIR)/1_synth_unit_map.txt)) \
 	    $(ECO_DIR)/1_synth_unit_map.txt; } > $@
 
