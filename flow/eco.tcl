@@ -175,6 +175,31 @@ if {$step eq "repair"} {
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
+
+  # A start cell that the repair resized to a wider master overlaps its
+  # locked neighbours, and legalization could only move it, which the frozen
+  # placement forbids (the release run at commit 10a7461 stopped here with
+  # one overlap). Such a cell takes its start master back; a resize within
+  # the same width (a flavor swap) stays.
+  set reverted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_masters_before $name]} {
+      continue
+    }
+    set start [[ord::get_db] findMaster [dict get $::eco_masters_before $name]]
+    if {[[$inst getMaster] getName] ne [$start getName] && [[$inst getMaster] getWidth] != [$start getWidth]} {
+      lappend reverted "$name [[$inst getMaster] getName] [$start getName]"
+      $inst swapMaster $start
+    }
+  }
+  set report [open $reports/eco_reverted.txt w]
+  puts $report "# start cells resized wider by the repair and given their start master back (cell, repair's master, start master)"
+  puts $report [join $reverted \n]
+  close $report
+  puts "eco: [llength $reverted] start cells given their start master back"
+  eco_figures $reports/eco_reverted_figures.txt
+
   legalize
   check_placement
 

@@ -31,3 +31,4 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 011b,431153a,24,550,detailed route and final stage (release 1.2; sign-off PASS),+11.1,0,+4.7,0,0,77380,11321.9,51.1,011_release.rst
 012a,bfbf645,24,550,ECO patch and repair on run 011's database (1121 patch cells; 866 swept; placement estimates),+11.2,,+11.1,,,,,,012_eco_development.rst
 012b,bfbf645,24,550,ECO detailed route and final stage (release 1.3; sign-off FAIL: frozen clocks electrical goals record),+13.2,0,+5.0,0,0,77706,11367,,012_eco_development.rst
+013,10a7461,24,550,clean-checkout make signoff: release 1.2 rebuilt (final figures equal run 011); stopped in the ECO repair step on one overlap (DPL-0033),+11.1,0,+4.7,0,0,,,,013_release_attempt.rst

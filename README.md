@@ -49,21 +49,33 @@ doc/design_review.rst (E1 to E14).
 
 **Release 1.3 is not signed off.** The ECO stage was brought up and run on
 the final database of run 011 (run 012, [runs/012_eco_development.rst](runs/012_eco_development.rst)),
-with the flow of commit bfbf645. A clean-checkout `make signoff` at commit
-8ceb8d5, stopped in detailed routing once the ECO flow had to change, had
-rebuilt release 1.2's synthesized netlist, scan chain list, floorplan,
-placed, clock-tree and globally routed databases byte for byte as run 011
-had them, so run 012 starts from the database that `make signoff` builds. The one
-uninterrupted `make signoff` from a clean checkout that builds both
-databases and runs both configurations was not run: it takes about 3.5
-hours here, and the ECO's database changed until the end of this work.
-`signoff run signoff/bwe_eco.toml` on run 012's database ended in SIGNOFF
-FAIL; what failed stands in `signoff/pending` with its figure and cause,
-and is summarized under "Closed and open". `signoff run --release` was not
-run on either configuration in this work. Release 1.2 stays signed off
-(below).
+with the flow of commit bfbf645; `signoff run signoff/bwe_eco.toml` on that
+database ended in SIGNOFF FAIL, and the figures below are run 012's. The
+flow of commit 10a7461 holds a fix for each of run 012's misses other than
+the goals and the record: clocks defined before the ECO's global route, so
+that clock leaf nets with new flip-flops route on the clock layers; slew
+repaired 30% below the limit; a port's hold cell taken as its buffer; the
+ECO's own swap step, which leaves the clock network as it was; and the
+units of the patch gates for the bus plan.
 
-ECO figures (run 012, flow of commit bfbf645, on run 011's database):
+The one uninterrupted `make signoff` from a clean checkout (run 013,
+commit 10a7461, [runs/013_release_attempt.rst](runs/013_release_attempt.rst))
+rebuilt release 1.2 to GDS and views with run 011's final figures (setup
++11.1 ps at SS, hold +25.1 and +4.7 ps), and stopped after 236.9 minutes in
+the ECO's repair step: the repair had resized a start cell wider, and with
+every start cell locked, legalization failed on one overlap (DPL-0033). No
+sign-off configuration and no own script ran in it. The repair now gives
+such a cell its start master back (4 cells); with that change the patch and
+repair step ran through on run 013's release 1.2 database (setup +12.2 ps
+at SS and no slew violation on placement estimates, 2,054 nets to
+reroute), but the ECO was not routed again, so none of the fixes has been
+judged on a routed database. Detailed routing of release 1.2 took 123
+minutes on this machine (47 in run 011), and the whole clean-checkout run
+did not fit in the time left. `signoff run --release` was not run on
+either configuration. Release 1.2 stays signed off (below); its record is
+run 011's.
+
+ECO figures (run 012, flow of commit bfbf645, on run 011's database; not yet repeated with the flow of commit 10a7461):
 
 | Figure | Goal | Release 1.2 (run 011) | Release 1.3 ECO (run 012) |
 |---|---|---|---|
@@ -277,8 +289,10 @@ Open, with their figures:
   electrical (4 pins up to 344.2 ps, and 4 `ahb_hwdata` ports without a
   buffer ahead of patch gates), goals (1,192 cells added, 866 removed and
   3,029 nets rerouted against 800, 500 and 3,000) and record; the bus plan
-  does not trace through the ECO's XOR gates; and the one clean-checkout
-  `make signoff` of both releases has not run. Each stands in
+  does not trace through the ECO's XOR gates. The flow of commit 10a7461
+  holds fixes for all but the goals and the record, not yet run through
+  routing. The one clean-checkout `make signoff` of both releases (run 013)
+  stopped in the ECO's repair step and was not repeated. Each stands in
   `signoff/pending` with its cause.
 - Hold repair still pads every endpoint other than a scan input to 15 ps,
   so most of its 2,323 cells sit on endpoints that were positive before
@@ -315,8 +329,10 @@ signoff/bwe_eco.toml`, and fails if any of them fails. The own scripts of
 release 1.2 are scan shift, scan enable, four-state, utilization, SLVT
 share, clock tree, bus plan, hold classes and views read-back, with their
 bad-input twins; on the ECO's database the same scripts run as
-`eco-scan-shift` and so on. On this machine release 1.2 took 1 h 11 min to
-GDS and the views (run 011) and the ECO stage 31 min (run 012).
+`eco-scan-shift` and so on. Release 1.2 took 1 h 11 min to GDS and the
+views in run 011 and 3 h 47 min in run 013 (123 minutes of it in detailed
+routing, after 39 minutes waiting for the route lock); the ECO stage took
+35 min in run 012.
 
 Flow targets, each restarting from the stage whose input content changed:
 `make synth floorplan gp scan place cts grt route final gds`, then
