@@ -264,12 +264,14 @@ The block has one reset for each clock domain, as listed below.
 Reset             Active  Assertion                                   Release
 ================  ======  ==========================================  ==================================================
 ``core_rst_n``    low     asynchronous, ``core_reset`` rises at the   through ``bwe_rst_sync`` and two more flops,
-                          second ``core_clk`` edge                    ``core_reset`` falls at the fourth ``core_clk`` edge
+                          second ``core_clk`` edge. ``core_rst_n``    ``core_reset`` falls at the fourth ``core_clk`` edge
+                          must stay low for at least eight
+                          ``core_clk`` cycles.
 ``fabric_rst_n``  low     synchronous to ``fabric_clk``               synchronous, as AMBA requires
 ================  ======  ==========================================  ==================================================
 
-In ``scan_mode`` the synchronizer is bypassed, so the pin drives the core
-reset directly.
+In ``scan_mode`` the synchronizer is bypassed, so the pin drives the two
+flops of the reset pipeline.
 
 5.2 Order
 ---------
@@ -490,11 +492,11 @@ items that stay open are listed below; ``signoff/pending`` is empty.
      - Figure
      - Limit
    * - Latency of a split first chunk
-     - At 24 lanes a first chunk split at level 1, 2 or 3 takes 10, 13 or
-       18 cycles to the port, measured by the bench run split_first
-       (specification, sections 3 and 17; sign-off figures
-       ``bench_chunk_latency_split_k1_cycles`` to ``_k3_cycles`` of run
-       011).
+     - At 24 lanes a first chunk split at level 1, 2, 3, 4 or 5 takes 10,
+       13, 18, 23 or 39 cycles to the port. The figures of levels 1 to 3
+       are measured by the bench run split_first (specification, sections
+       3 and 17; sign-off figures ``bench_chunk_latency_split_k1_cycles``
+       to ``_k3_cycles`` of run 011).
      - 10 cycles
    * - ``core_clk`` skew at SS
      - Run 011, ``make clock-tree``: 77.0 ps, 3.0 ps under the limit. The

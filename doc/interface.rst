@@ -39,7 +39,8 @@ reset of the port's domain and until the first transfer after it.
      - async
      -
      - core reset, active low, asserted asynchronously, released through a
-       synchronizer
+       synchronizer. ``core_rst_n`` must stay low for at least eight
+       ``core_clk`` cycles.
    * - ``fabric_clk``
      - in
      - 1
@@ -159,7 +160,8 @@ reset of the port's domain and until the first transfer after it.
      - 1
      - ``fabric_clk``
      - 1
-     - slave ready
+     - slave ready, 0 only in a data phase of this slave that it holds or
+       answers with ERROR
    * - ``ahb_hresp``
      - out
      - 1
@@ -229,15 +231,20 @@ outstanding request.
 reset until the first START has been accepted.
 
 A taken request is served by the running panel. When no panel runs, it
-waits until an armed panel starts. Requests carry no panel number, so the
-first request after the last scanline of a panel is served by the next
-panel. On an idle engine the first chunk of a taken request loads the
-coordinate register (e0) on the next edge when its rows are present, and
-its first beat reaches the port register 8 edges later (9 when the beat
-waits for the next chunk). At 24 lanes the first beat always waits for the
-next chunk, so it takes 9 edges. A request that is already waiting when a
-panel starts is served once the first part of the new panel has passed the
-coordinate look-ahead stages (section 3.1 of the specification).
+waits until an armed panel starts. From release 1.2.1 an armed panel starts
+only while its band has room, which is while the end of the band lies at
+most 32,767 rows past the last source row written (specification, sections
+7.2 and 9). Requests carry no panel number, so the first request after the
+last scanline of a panel is served by the next panel. On an idle engine
+the first chunk of a taken request loads the coordinate register (e0) on
+the next edge when its rows are present, and its first beat reaches the
+port register 8 edges later (9 when the beat waits for the next chunk). At
+24 lanes the first beat always waits for the next chunk, so it takes 9
+edges. A request that is already
+waiting when a panel starts is served once the first part of the new
+panel has passed the coordinate look-ahead stages (section 3.1 of the
+specification). A panel switch adds 12 cycles between the last scanline of
+a panel and the first of the next.
 
 4 Pixel Stream
 ==============
@@ -290,19 +297,23 @@ is held low.
   that time, and its acknowledge must be visible before the payload may
   change. A payload write whose address phase is in the first cycle after
   the reset takes three wait states, or more while an acknowledge is still
-  high.
+  high. A START or commit whose address phase is in the first cycle after
+  the reset takes 6 or 7 wait states, because its data cycle overlaps the
+  settle.
 
 A handshake is in progress from the request until the synchronized
-acknowledge has fallen again, which is about three cycles after the
-transfer that started it has ended. The request crosses two synchronizer
-stages into the core, and the acknowledge crosses two back. At the nominal
+acknowledge has fallen again, which comes after the transfer that started
+it has ended. The request crosses two synchronizer stages into the core,
+and the acknowledge crosses two back. At the nominal
 clock periods a START therefore holds the bus for four or five wait states
 and a commit for three or four, depending on the phase of the two clocks,
 and one more when a synchronizer resolves late. A payload write right
-behind a START or commit of its kind is held for at least two wait states,
-because the fall of the request has to cross into the core and the fall of
-the acknowledge has to cross back. A START that follows a START, or a commit
-that follows a commit, waits in addition until the first handshake is over.
+behind a START or commit of its kind takes 2 wait states (rarely 3), one
+whose address phase is a cycle later 0 or 1, and later ones none, because
+the fall of the request has to cross into the core and the fall of the
+acknowledge has to cross back. A START right behind a START, or a commit
+right behind a commit, takes 5 or 6 wait states, because it waits in
+addition until the first handshake is over.
 A START and a commit do not wait for each other, because their requests,
 acknowledges and payloads are separate.
 
@@ -363,9 +374,9 @@ Writing 1 to START sends the four geometry registers to the core, where
 they become the next panel and set ARMED. The write is held until the core
 answers, and ends OKAY when the panel was armed, or ERROR when a panel was
 already armed or the core is in reset. A write with START = 0 has no
-effect. Every ``CTRL`` write takes at least one wait state, because the
-register file decides on the write data, which comes one cycle after the
-address.
+effect and takes one wait state. Every ``CTRL`` write takes at least one
+wait state, because the register file decides on the write data, which
+comes one cycle after the address.
 
 ===  ======  ======  ===================================================
 Bit  Field   Access  Description
@@ -377,16 +388,20 @@ Bit  Field   Access  Description
 ----------
 
 Bits 0 to 3 show the core state through synchronizers, so they lag the
-core by two to three ``fabric_clk`` cycles. CORE_IN_RESET stays 1 for six
-``core_clk`` cycles after the internal core reset ends, which is ten
-``core_clk`` edges after ``core_rst_n`` rises. Bits 8 and 9 are sticky.
+core by two to three ``fabric_clk`` cycles. From release 1.2.1 a panel
+that waits for band room (section 3) reads ARMED 1 and RUNNING 0.
+CORE_IN_RESET stays 1 for six ``core_clk`` cycles after the internal core
+reset ends, which is ten ``core_clk`` edges after ``core_rst_n`` rises.
+Bits 8 and 9 are sticky.
 They are cleared by writing 1 and by a fabric reset. A write to bits 0 to
 3 is ignored. After power-up, with ``fabric_rst_n`` released before
 CORE_IN_RESET clears, STATUS reads 0x00000204 (CORE_RESET_SEEN and
 ACTIVE_BANK). A fabric reset released later clears CORE_RESET_SEEN, and
-STATUS then reads 0x00000004. Window errors are not
-recorded while CORE_IN_RESET is 1, so an error in the last few cycles
-before a core reset can be lost.
+STATUS then reads 0x00000004. A read shows a window error at most five
+``core_clk`` plus four ``fabric_clk`` cycles after its part loads e0.
+Window errors are not recorded while CORE_IN_RESET is 1, so an error can
+be lost when its part loads e0 less than about four ``core_clk`` plus two
+``fabric_clk`` cycles before ``core_reset`` rises.
 
 ===  ===============  ======  ======  ==========================================================
 Bit  Field            Access  Reset   Description
@@ -664,9 +679,11 @@ listed below.
        dropped.
    * - Commit or START during a core reset
      - ERROR at once when the register file sees the core in reset. A
-       handshake in progress when the core enters reset is aborted with
-       ERROR. A commit that the core took before the reset has written its
-       whole word, but the mesh must be loaded again after a core reset.
+       handshake in progress ends with ERROR, unless the core took its
+       request before ``core_reset`` rose. It can then end OKAY, and the
+       reset drops what it armed. A commit that the core took before the
+       reset has written its whole word, but the mesh must be loaded again
+       after a core reset.
    * - Request still high when the core leaves reset
      - Never taken. The core's edge detectors reset to the requested
        state (``start_seen_q``, ``commit_seen_q``), and the register file
@@ -680,8 +697,9 @@ listed below.
    * - Fabric reset during a commit or START
      - The transfer is cut. The core may or may not have taken the
        request. A commit that was taken wrote its whole word, because the
-       payload has no reset, and it can simply be repeated. Whether a START
-       was taken shows in ``STATUS.ARMED`` or ``STATUS.RUNNING``. Payload
+       payload has no reset, and it can simply be repeated. A START was
+       taken if ARMED reads 1, or ACTIVE_BANK reads the bank that holds its
+       mesh, in either of two STATUS reads after the settle. Payload
        writes and new handshakes are held for three cycles after the reset
        and then until the synchronized acknowledge has fallen.
    * - Fabric reset while a panel runs

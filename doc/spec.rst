@@ -243,11 +243,12 @@ The first beat bypasses the FIFO macros into the empty port register.
 Splits lengthen the first beat of a scanline, because every part takes its
 own edge at e0. When chunks 0 and 1 are both split at level k, beat 0 is
 complete only with the part of chunk 1 that holds pixel 31, so at 24 lanes
-it takes 10 cycles at k = 1, 13 at k = 2 and 18 at k = 3. The 10-cycle
-bound therefore holds only for a first chunk that is not split or split
-once. The bench run split_first measures exactly these figures (section
-17), so a first chunk split at level 2 or 3 misses the bound by 3 and 8
-cycles.
+it takes 10 cycles at k = 1, 13 at k = 2, 18 at k = 3, 23 at k = 4 (parts
+of 2 lanes) and 39 at k = 5 (parts of 1 lane). The 10-cycle bound
+therefore holds only for a first chunk that is not split or split once.
+The bench run split_first measures exactly the figures of k = 1 to 3
+(section 17), and a first chunk split at level 2, 3, 4 or 5 misses the
+bound by 3, 8, 13 and 29 cycles.
 
 At 24 lanes a scanline of 86 chunks takes 86 cycles when no chunk is
 split, and the port sends its 64 beats within them. At 32 lanes 64 chunks
@@ -437,8 +438,8 @@ Form  Name      Beats  Content
 ====  ========  =====  ==================================================================
 
 Run entry e sits at bits [16e+15:16e]. Its bit 15 is the value and its bits
-[7:0] are the length L (0 to 255). Bits [14:8] are reserved. Pixel k
-(0 to 127) takes the value of the first entry e with
+[7:0] are the length L (0 to 255). Bits [14:8] are reserved (written 0,
+ignored). Pixel k (0 to 127) takes the value of the first entry e with
 k < L0 + ... + Le, and 0 when no entry covers it. A segment with more than
 eight runs uses the raw form.
 
@@ -505,6 +506,19 @@ no such part. When the last part of a panel has been issued,
 ``row_release`` moves to base + ``SOURCE_ROWS``, which is the base of the
 next panel. A part of scanline n is checked against ``row_release`` as
 scanline n-1 left it, and the update is visible to the very next part.
+
+A signed 16-bit difference orders two counters only while they lie less
+than 32,768 apart. From release 1.2.1 the band-room rule of section 9 keeps
+base + ``SOURCE_ROWS`` - ``rows_written`` at most 32,767, and
+``row_release`` never passes base + ``SOURCE_ROWS``, so every compare of
+sections 7.2 to 7.4 sees the true order. A waiting panel starts at the
+latest when the writer reaches its base, which lies within the writer's
+room, so the wait always ends. Release 1.2 and the release 1.3 ECO, whose
+patches are built on the RTL of release 1.2, do not have the rule, so a
+run of panels that read no band row (all background or all window errors)
+whose bands together run more than 32,767 rows ahead of ``rows_written``
+stops their writer for good. Such panels never wait, and each moves
+``row_release`` a whole ``SOURCE_ROWS`` ahead.
 
 7.3 Reader rules
 ----------------
@@ -590,18 +604,27 @@ the running panel.
 The core holds the active geometry, a next geometry with an ``armed`` flag,
 the active bank and a ``running`` flag. START copies the geometry registers
 into the next geometry and sets ``armed``. It is refused with ERROR when a
-panel is already armed or the core is in reset. When no panel is running
-and a panel is armed, the next geometry becomes active, the active bank
-flips, ``armed`` clears, ``running`` is set, the line counter starts at 0
-and ``row_release`` is set to the panel's base. A panel ends when the last
-part of its last scanline has been issued. ``running`` then clears and an
-armed panel switches in at the next edge.
+panel is already armed or the core is in reset. When no panel is running,
+a panel is armed and its band has room, the next geometry becomes active,
+the active bank flips, ``armed`` clears, ``running`` is set, the line
+counter starts at 0 and ``row_release`` is set to the panel's base. A
+panel ends when the last part of its last scanline has been issued.
+``running`` then clears and an armed panel whose band has room switches in
+at the next edge.
 
 Software therefore commits every cell of the new mesh into the inactive
 bank, writes the geometry, and only then writes START. The mesh bank and
 the geometry switch together at the panel boundary. No scanline of the new
 panel starts before that, and a taken line request waits while no panel is
 running.
+
+From release 1.2.1 the band of the armed panel has room while its end lies
+at most 32,767 rows past ``rows_written``, that is while base +
+``SOURCE_ROWS`` - ``rows_written`` <= 32,767 with the base and
+``SOURCE_ROWS`` of that panel (section 7.2). The condition is a flop
+formed one cycle ahead, so a panel whose band has room starts exactly as
+in release 1.2. A panel that waits for room stays armed, and STATUS reads
+ARMED 1 and RUNNING 0.
 
 The first START after a core reset also sets the ``enabled`` flag, which
 opens ``band_ready`` and ``pix_line_ready``. Until then the engine takes no
@@ -695,12 +718,14 @@ Fabric in reset                  to core      ``bwe_sync``
 The core ignores a request while it sees the fabric in reset. Its edge
 detectors reset to the requested state, so a request that is still high
 when the core leaves reset is never taken, and the fabric aborts it
-instead. The core-in-reset flag is held for five ``core_clk`` cycles after
-``core_reset`` falls, so that even the shortest core reset lasts two
-``fabric_clk`` periods and is always seen by the register file. Window
-errors toggle their crossing bit at most every fourth ``core_clk`` cycle,
-and errors in between are kept pending, so no pair of toggles cancels
-between two fabric samples.
+instead. The core-in-reset flag is held for six ``core_clk`` cycles after
+``core_reset`` falls, so the register file sees every core reset. A
+request that it raises before it sees the flag can still reach the core
+after ``core_reset`` has fallen and be taken, which the minimum low time
+of ``core_rst_n`` (section 12) prevents. Window errors toggle their
+crossing bit at most every fourth ``core_clk`` cycle, and errors in
+between are kept pending, so no pair of toggles cancels between two fabric
+samples.
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
 of one destination period (943 ps into the core, 2.5 ns into the fabric)
@@ -714,8 +739,9 @@ synchronizer stage, so the payload has settled before the request is seen.
 ``shift`` mode both run at 10 ns.
 
 ``core_rst_n`` is asserted asynchronously and released through
-``bwe_rst_sync``. Two plain ``core_clk`` flops in ``bwe_cdc`` follow it and
-drive ``core_reset`` (active high). Every core register with a reset resets
+``bwe_rst_sync``, and it must stay low for at least eight ``core_clk``
+cycles. Two plain ``core_clk`` flops in ``bwe_cdc`` follow it and drive
+``core_reset`` (active high). Every core register with a reset resets
 synchronously on ``core_reset``, every core clock gate takes ``core_reset``
 as its reset, and ``band_ready`` and ``pix_line_ready`` are ANDed with
 ``NOT core_reset``. Assertion and release of the core reset are therefore
@@ -765,9 +791,11 @@ scanline and its outstanding requests when the engine's core reset is
 asserted.
 
 The fabric registers keep their values. ``STATUS.CORE_IN_RESET`` is set
-while the reset lasts and for five ``core_clk`` cycles after it,
-``STATUS.CORE_RESET_SEEN`` is set and stays set, and a START or commit in
-flight or newly written ends with ERROR.
+while the reset lasts and for six ``core_clk`` cycles after it, and
+``STATUS.CORE_RESET_SEEN`` is set and stays set. A START or commit newly
+written ends with ERROR, and so does one in flight, unless the core took
+its request before ``core_reset`` rose. It can then end OKAY, and the reset
+drops what it armed.
 
 Software then restarts the band DMA at a row header (the band of the next
 panel), waits for ``STATUS.CORE_IN_RESET`` to read 0, commits the mesh into

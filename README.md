@@ -207,7 +207,7 @@ that build.
 | Routing | no overflow, no marker | 0 overflow, 0 markers after 9 iterations | run 011, 431153a |
 | RTL match | every register matched | 6 of 6 items, no `[[retimed]]` entry | sign-off, run 011, 431153a |
 | Cycles per chunk, sustained workload | <= 1.01 | 6,535 / 6,536 = 0.9998 | sign-off bench, run 011, 431153a |
-| Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles; **13 and 18** with a first chunk split at level 2 and 3 (missed) | sign-off bench, run 011, 431153a |
+| Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles; **13, 18, 23 and 39** with a first chunk split at level 2, 3, 4 and 5 (missed; levels 4 and 5 from the split rule, doc/spec.rst section 3) | sign-off bench, run 011, 431153a |
 | LANES | 24 to 32, nearest 50,000 cells | 24 | run 001, 06ceb2e |
 | Standard cells | about 50,000 | 76,288 synthesized, 77,380 placed (2,323 of them hold cells) | sign-off, run 011, 431153a |
 | SRAM macros | 20 | 18 fakeregfile_128x64, 2 fakeram7_64x256 | run 011, 431153a |
@@ -270,9 +270,10 @@ holds no row of `bwe`; its rows are the ECO's.
 
 Open, with their figures:
 
-- A first chunk that the split rule divides at level 2 or 3 takes 13 or 18
-  cycles to the port, over the 10-cycle bound (doc/spec.rst, section 3),
-  measured by the bench run split_first and recorded by the sign-off as
+- A first chunk that the split rule divides at level 2, 3, 4 or 5 takes
+  13, 18, 23 or 39 cycles to the port, over the 10-cycle bound
+  (doc/spec.rst, section 3). Levels 2 and 3 are measured by the bench run
+  split_first and recorded by the sign-off as
   `bench_chunk_latency_split_k2_cycles` and `_k3_cycles`; the bench prints
   the miss without failing on it.
 - The clock skew passes by 3.0 ps (77.0 ps against 80 ps): the earliest
