@@ -12,7 +12,8 @@ export RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 export TMPDIR       := /tmp
 
 OPENROAD       := openroad -no_init -exit
-SIGNOFF        := signoff run signoff/bwe.toml
+SIGNOFF_CONFIG ?= signoff/bwe.toml
+SIGNOFF        := signoff run $(SIGNOFF_CONFIG)
 PLACED_DB      ?= $(BUILD_DIR)/3_1_place_gp.odb
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -225,6 +226,9 @@ ci:
 	@mkdir -p build/eco
 	@test -f build/eco/frozen_except.toml || printf '[frozen]\nexcept = []\n' > build/eco/frozen_except.toml
 	signoff run signoff/bwe_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-eco
+	$(MAKE) r121-src
+	signoff run signoff/bwe_r121.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-r121
+	$(MAKE) row-gap row-gap-bad
 	$(MAKE) four-state four-state-bad
 	$(MAKE) gp
 	$(SIGNOFF) --early $(BUILD_DIR)/3_1_place_gp.odb
@@ -238,9 +242,9 @@ clean:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.2 and its ECO (release 1.3) are built to GDS and views first.
-# The own scripts of both databases and the two sign-off runs then all run,
-# and the target fails if any of them failed.
+# make signoff builds and signs off release 1.2.1 (mk/r121.mk): its layout
+# to GDS and views, its own scripts and its sign-off run. make signoff-1.2
+# does the same for release 1.2 and its ECO (release 1.3).
 OWN_CHECKS    := scan-shift scan-shift-bad scan-enable scan-enable-bad four-state four-state-bad utilization vt-share clock-tree \
                  bus-plan bus-plan-bad hold-classes-bad measure-bad views-check views-check-bad
 SIGNOFF_FLAGS ?=
@@ -249,21 +253,32 @@ SIGNOFF_FLAGS ?=
 # its own log under build/own, since none reads what another writes.
 OWN_LOGS := $(BUILD_DIR)/../own
 
-signoff: gds views eco-gds eco-views
+define run_release
 	@mkdir -p $(OWN_LOGS)
-	@printf '%s\n' $(OWN_CHECKS) $(ECO_OWN_CHECKS) | xargs -P 3 -I{} sh -c \
+	@printf '%s\n' $(1) | xargs -P 3 -I{} sh -c \
 	  '$(MAKE) --no-print-directory {} > $(OWN_LOGS)/{}.log 2>&1 && echo "own check {}: passed" || echo "own check {}: FAILED"' \
 	  > $(OWN_LOGS)/summary.txt & \
 	own=$$!; \
 	failed=""; \
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(ECO_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff-eco"; \
+	$(foreach config,$(2),signoff run $(config) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed $(config)";) \
 	wait $$own; \
 	sort $(OWN_LOGS)/summary.txt; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(1); do \
 	  grep -qx "own check $$check: passed" $(OWN_LOGS)/summary.txt || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+endef
+
+.PHONY: signoff-1.2 signoff-one
+
+signoff: r121-src
+	$(MAKE) --no-print-directory $(R121_VARS) signoff-one
+
+signoff-one: gds views
+	$(call run_release,$(OWN_CHECKS) $(R121_OWN_CHECKS),$(SIGNOFF_CONFIG))
+
+signoff-1.2: gds views eco-gds eco-views
+	$(call run_release,$(OWN_CHECKS) $(ECO_OWN_CHECKS),$(SIGNOFF_CONFIG) signoff/bwe_eco.toml)
 
 # ------------------------------------------------------------------------------
 # Own checks and views

@@ -319,3 +319,63 @@ panel is armed or running, unknown tags after power-up (no beat is written
 before a tagged chunk), a fabric reset during a ``PANEL_MODE`` write held in
 ``WAIT_PAYLOAD`` (the write is dropped), and the timing of ``e7_invert``
 (it leaves a flip-flop at the start of the cycle).
+
+3 Release 1.2.1 Findings
+========================
+
+The row counter rule of release 1.2.1 (specification sections 7.2 and 9)
+was worked through the cases below against the release 1.2 RTL before the
+patch (``r121/rtl.patch``) was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two panels of 32,767 rows whose every pixel is background, then a
+       panel of 30 rows. The blank panels never wait, and each moves
+       ``row_release`` a whole ``SOURCE_ROWS`` ahead of ``rows_written``,
+       so after them the two counters lie 65,534 rows apart. The signed
+       16-bit compares then read the third panel's rows as written and
+       the writer's room as full. The panel gives wrong pixels and the
+       band stream stops for good.
+     - high
+     - An armed panel switches in only while base + ``SOURCE_ROWS`` -
+       ``rows_written`` is at most 32,767 for it, so the counters never
+       lie 32,768 or more apart.
+     - row_gap (fails on release 1.2, ``make row-gap-bad``)
+   * - F2
+     - The condition is formed one cycle ahead. In the cycle of a START
+       the next-panel registers have not loaded, so their ``SOURCE_ROWS``
+       is the last panel's, or unknown after power-up.
+     - medium
+     - In the cycle of a START the row count is taken from the register
+       file, which the next-panel registers load on that edge.
+     - every run (the first START after power-up), row_gap
+   * - F3
+     - A panel that waits for room would wait indefinitely if the writer
+       were held too.
+     - medium
+     - While a panel waits, ``row_release`` stands at the new base and the
+       writer needs at most to reach it, which lies within its 64 rows
+       of room. A waiting panel therefore starts once the band rows ahead
+       of it have arrived.
+     - row_gap (panel B waits for band A)
+   * - F4
+     - The flag is formed from a one-cycle-old ``rows_written``.
+     - low
+     - ``rows_written`` only rises, so an old value can delay a start by
+       one cycle but never start a panel early.
+     - row_gap
+
+These cases were suspected and hold: a panel whose band has room starts in
+the same cycle as in release 1.2, so the sustained workload, the panel
+switch of 12 cycles and every figure of release 1.2's bench stay the same
+(release 1.2's bench, unchanged, passes all twelve runs on the mended RTL),
+and a panel that reads rows is unaffected, because its parts wait at e0 for
+its rows in any case.

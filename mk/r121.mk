@@ -46,8 +46,10 @@ r121-src: $(R121_SRC)/applied
 
 # The RTL list is read when the copy exists, in the recipe.
 R121_VARS = BUILD_DIR=$(R121_BUILD) RTL_FILES="$$(ls $(R121_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
-            SIGNOFF="signoff run signoff/bwe_r121.toml" FOURSTATE_PY=$(R121_SRC)/scripts/four_state.py \
+            SIGNOFF_CONFIG=signoff/bwe_r121.toml FOURSTATE_PY=$(R121_SRC)/scripts/four_state.py \
             FOURSTATE_DIR=$(R121_DIR)/fourstate SCAN_SIM_DIR=$(R121_DIR)/scan_sim
+
+R121_OWN_CHECKS := row-gap row-gap-bad
 
 # Layout, GDS and hand-off views.
 r121-layout: $(R121_SRC)/applied
