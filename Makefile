@@ -15,12 +15,13 @@ OPENROAD       := openroad -no_init -exit
 SIGNOFF_CONFIG ?= signoff/bwe.toml
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG)
 PLACED_DB      ?= $(BUILD_DIR)/3_1_place_gp.odb
+ROUTED_DB      ?= $(BUILD_DIR)/5_2_route.odb
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_TCL       := flow/setup.tcl
 FUNC_SDC       := constraints/bwe_func.sdc
 
-.PHONY: all cases synth floorplan gp scan place report cts grt route final gds signoff early check-floorplan \
+.PHONY: all cases synth floorplan gp scan place report cts grt route hold-eco final gds signoff early check-floorplan \
         check-floorplan-bad ci clean FORCE
 
 all: place report
@@ -52,7 +53,8 @@ BALANCE_INPUTS   = $(BUILD_DIR)/4_1_tree.odb $(FLOW_TCL) flow/balance.tcl $(FUNC
 REPAIR_INPUTS    = $(BUILD_DIR)/4_2_balance.odb $(FLOW_TCL) flow/repair.tcl scripts/hold_classes.tcl $(FUNC_SDC)
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl
-FINAL_INPUTS     = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
+HOLD_ECO_INPUTS  = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/hold_eco.tcl $(FUNC_SDC)
+FINAL_INPUTS     = $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -76,7 +78,9 @@ $(BUILD_DIR)/grt.sha: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$(GRT_INPUTS))
 $(BUILD_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS))
-$(BUILD_DIR)/final.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+$(BUILD_DIR)/hold_eco.sha: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(HOLD_ECO_INPUTS))
+$(BUILD_DIR)/final.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
@@ -99,6 +103,7 @@ report: $(BUILD_DIR)/reports/timing.txt
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
+hold-eco: $(BUILD_DIR)/5_2_1_hold.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -145,8 +150,17 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.sha
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.sha
 	$(call run_logged,$(BUILD_DIR)/drt.log,env ROUTE_STEP=detail flock /tmp/bwe_drt.lock $(OPENROAD) flow/route.tcl)
 
+# The hold ECO on the routed database extracts it, lists the endpoints under
+# 3 ps of hold slack, and puts a delay cell ahead of each one. Release 1.2.1
+# takes its result as the routed database (ROUTED_DB, mk/r121.mk).
+$(BUILD_DIR)/5_2_1_hold.odb: $(BUILD_DIR)/hold_eco.sha
+	$(call run_logged,$(BUILD_DIR)/hold_eco_find.log,env HOLD_STEP=find $(OPENROAD) flow/hold_eco.tcl)
+	@cat $(BUILD_DIR)/reports/hold_eco_pins.txt
+	$(call run_logged,$(BUILD_DIR)/hold_eco_fix.log,env HOLD_STEP=fix flock /tmp/bwe_drt.lock $(OPENROAD) flow/hold_eco.tcl)
+	@cat $(BUILD_DIR)/reports/hold_eco.txt
+
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/final.sha
-	$(call run_logged,$(BUILD_DIR)/final.log,env FINAL_STEP=fill $(OPENROAD) flow/final.tcl)
+	$(call run_logged,$(BUILD_DIR)/final.log,env FINAL_STEP=fill FINAL_ROUTED=$(ROUTED_DB) $(OPENROAD) flow/final.tcl)
 	$(call run_logged,$(BUILD_DIR)/final_swap.log,env FINAL_STEP=swap $(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/reports/final_unswapped.txt $(BUILD_DIR)/reports/final_swap.txt $(BUILD_DIR)/reports/final.txt
 

@@ -24,7 +24,9 @@ if {$step eq "swap"} {
   exit
 }
 
-read_db $build/5_2_route.odb
+# FINAL_ROUTED names the routed database, 5_2_route.odb unless the hold ECO
+# on it (flow/hold_eco.tcl) ran.
+read_db [expr {[info exists ::env(FINAL_ROUTED)] ? $::env(FINAL_ROUTED) : "$build/5_2_route.odb"}]
 setup_design
 
 # The scan port buffers of flow/scan.tcl have brackets in their names, which

@@ -5,7 +5,8 @@
 
 # Release 1.2's RTL and bench stay as they are. The mend and its bench run are
 # patches in r121/ that are applied to a copy under build/r121/src, and the
-# copy runs through release 1.2's flow, unchanged, into build/r121/bwe. Every
+# copy runs through release 1.2's flow into build/r121/bwe, with the hold ECO
+# on the routed database (flow/hold_eco.tcl) ahead of the final stage. Every
 # stage, own check and view of that build is the release 1.2 target of the
 # same name, run with the variables below.
 
@@ -47,7 +48,7 @@ r121-src: $(R121_SRC)/applied
 # The RTL list is read when the copy exists, in the recipe.
 R121_VARS = BUILD_DIR=$(R121_BUILD) RTL_FILES="$$(ls $(R121_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
             SIGNOFF_CONFIG=signoff/bwe_r121.toml FOURSTATE_PY=$(R121_SRC)/scripts/four_state.py \
-            FOURSTATE_DIR=$(R121_DIR)/fourstate SCAN_SIM_DIR=$(R121_DIR)/scan_sim
+            FOURSTATE_DIR=$(R121_DIR)/fourstate SCAN_SIM_DIR=$(R121_DIR)/scan_sim ROUTED_DB=$(R121_BUILD)/5_2_1_hold.odb
 
 R121_OWN_CHECKS := row-gap row-gap-bad
 
