@@ -53,7 +53,7 @@ BALANCE_INPUTS   = $(BUILD_DIR)/4_1_tree.odb $(FLOW_TCL) flow/balance.tcl $(FUNC
 REPAIR_INPUTS    = $(BUILD_DIR)/4_2_balance.odb $(FLOW_TCL) flow/repair.tcl scripts/hold_classes.tcl $(FUNC_SDC)
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl
-HOLD_ECO_INPUTS  = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/hold_eco.tcl $(FUNC_SDC)
+HOLD_ECO_INPUTS  = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/hold_eco.tcl flow/hold_eco_release.txt $(FUNC_SDC)
 FINAL_INPUTS     = $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: FORCE
@@ -152,12 +152,25 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/drt.sha
 
 # The hold ECO on the routed database extracts it, lists the endpoints under
 # 3 ps of hold slack, and puts a delay cell ahead of each one. Release 1.2.1
-# takes its result as the routed database (ROUTED_DB, mk/r121.mk).
+# takes its result as the routed database (ROUTED_DB, mk/r121.mk). Its
+# detailed route runs again, at most twice, with the nets of the pins on
+# which it stopped without access point (DRT-1231) taken up;
+# flow/hold_eco_release.txt holds those of release 1.2.1's build.
 $(BUILD_DIR)/5_2_1_hold.odb: $(BUILD_DIR)/hold_eco.sha
 	$(call run_logged,$(BUILD_DIR)/hold_eco_find.log,env HOLD_STEP=find $(OPENROAD) flow/hold_eco.tcl)
 	@cat $(BUILD_DIR)/reports/hold_eco_pins.txt
-	$(call run_logged,$(BUILD_DIR)/hold_eco_fix.log,env HOLD_STEP=fix flock /tmp/bwe_drt.lock $(OPENROAD) flow/hold_eco.tcl)
-	@cat $(BUILD_DIR)/reports/hold_eco.txt
+	$(call run_logged,$(BUILD_DIR)/hold_eco_fix.log,env HOLD_STEP=fix $(OPENROAD) flow/hold_eco.tcl)
+	@cp flow/hold_eco_release.txt $(BUILD_DIR)/reports/hold_eco_release.txt
+	@for pass in 1 2 3; do \
+	  log=$(BUILD_DIR)/hold_eco_route_$$pass.log; \
+	  echo "hold ECO detailed route, pass $$pass > $$log"; \
+	  if env HOLD_STEP=route flock /tmp/bwe_drt.lock $(OPENROAD) flow/hold_eco.tcl > $$log 2>&1; then \
+	    cat $(BUILD_DIR)/reports/hold_eco.txt; exit 0; \
+	  fi; \
+	  if ! grep -q "DRT-1231" $$log || [ $$pass = 3 ]; then tail -30 $$log; exit 1; fi; \
+	  sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
+	    >> $(BUILD_DIR)/reports/hold_eco_release.txt; \
+	done
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/final.sha
 	$(call run_logged,$(BUILD_DIR)/final.log,env FINAL_STEP=fill FINAL_ROUTED=$(ROUTED_DB) $(OPENROAD) flow/final.tcl)

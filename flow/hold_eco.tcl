@@ -14,6 +14,71 @@ set step   $::env(HOLD_STEP)
 set below  [expr {[info exists ::env(HOLD_ECO_BELOW)] ? $::env(HOLD_ECO_BELOW) : 3.0}]
 set target [expr {[info exists ::env(HOLD_ECO_TARGET)] ? $::env(HOLD_ECO_TARGET) : 6.0}]
 
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# HOLD_STEP route routes the database of the fix step. The router can stop
+# on a pin without access point (DRT-1231) on a net that the ECO did not
+# touch. The nets of the pins listed in hold_eco_release.txt lose their
+# wires first, and the Makefile adds such pins and runs the step again.
+if {$step eq "route"} {
+  read_db $build/5_2_1_hold_start.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  set handle [open $reports/hold_eco_release.txt]
+  set released 0
+  foreach pin [lsearch -all -inline -not [split [read $handle] \n] ""] {
+    set split [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "hold_eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  close $handle
+
+  # A new cell has no access points while the routed cells keep theirs, and
+  # with that mix the router crashed in writing its result, so pin access is
+  # computed afresh (as in flow/eco.tcl).
+  set slots 0
+  set cell_masters {}
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    dict set cell_masters [$inst getMaster] 1
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict keys $cell_masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+
+  set_thread_count 12
+  set started [clock seconds]
+  detailed_route \
+    -output_drc $reports/hold_eco_drc.rpt \
+    -verbose 1
+  set markers [detailed_route_num_drvs]
+  set summary [open $reports/hold_eco.txt a]
+  puts $summary "$released more nets taken up, $markers DRC markers after routing, [expr {[clock seconds] - $started}] s"
+  close $summary
+  if {$markers > 0} {
+    error "hold_eco: $markers DRC markers after routing"
+  }
+  write_db $build/5_2_1_hold.odb
+  exit
+}
+
 proc pin_slack {pin kind corner} {
   set paths [find_timing_paths -to [get_pins $pin] -path_delay $kind -corner $corner]
   if {[llength $paths] == 0} {
@@ -183,37 +248,9 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# A new cell has no access points while the routed cells keep theirs, and
-# with that mix the router crashed in writing its result, so pin access is
-# computed afresh (as in flow/eco.tcl).
-set slots 0
-set cell_masters {}
-foreach inst [$block getInsts] {
-  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
-  dict set cell_masters [$inst getMaster] 1
-  $inst setPinAccessIdx -1
-}
-foreach master [dict keys $cell_masters] {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set slot 0} {$slot < $slots} {incr slot} {
-        $mpin clearPinAccess $slot
-      }
-    }
-  }
-}
-
-set_thread_count 12
-detailed_route \
-  -output_drc $reports/hold_eco_drc.rpt \
-  -verbose 1
-set markers [detailed_route_num_drvs]
 set summary [open $reports/hold_eco.txt a]
-puts $summary "[dict size $touched] nets rerouted, $markers DRC markers after routing"
+puts $summary "[dict size $touched] nets to reroute"
 close $summary
-if {$markers > 0} {
-  error "hold_eco: $markers DRC markers after routing"
-}
 
 rename_scan_buffers {%s_%d} {%s[%d]}
-write_db $build/5_2_1_hold.odb
+write_db $build/5_2_1_hold_start.odb
