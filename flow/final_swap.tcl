@@ -6,7 +6,8 @@
 # A cell and its twins of the other flavors share footprint and pins, so a
 # swap needs no new placement or wire, and the extracted parasitics stay
 # valid. Early macro clocks are slowed first, and then the cells on paths
-# within 5 ps of a setup miss at SS take their SLVT twin, in up to four rounds.
+# within 5 ps of a setup miss at SS take their SLVT twin, in up to four rounds,
+# and the cells on paths under 3 ps of hold step to slower flavors.
 read_db $build/5_3_fill.odb
 setup_design
 set ::clock_tree_built 1
@@ -125,8 +126,67 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# The swaps speed up setup paths only, and hold must stay met at both
-# corners.
+# ------------------------------------------------------------------------------
+# Hold misses
+# ------------------------------------------------------------------------------
+
+# The cells of the worst hold path to an endpoint under 3 ps, from the
+# launching register on, step to slower flavors (SLVT to LVT to RVT) until
+# the endpoint reaches 3 ps at both corners. A step that lowers the worst
+# setup slack at SS below its value before is taken back. In release 1.2.1's
+# build the hold ECO's reroute shortened the shared address net of a row
+# buffer macro, and the other branch came out at -2.4 ps at FF.
+proc endpoint_hold {pin} {
+  set slack 1.0
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -to $pin -path_delay min -corner $corner] {
+      set slack [expr {min($slack, [$path slack])}]
+    }
+  }
+  return [expr {$slack * 1e12}]
+}
+
+set hold_swaps 0
+set setup_before [worst_slack -corner ss -max]
+for {set round 0} {$round < 4} {incr round} {
+  set paths {}
+  foreach corner {ss ff} {
+    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max 3e-12 -group_path_count 100 -endpoint_path_count 1]
+  }
+  set round_swaps 0
+  foreach path $paths {
+    set endpoint [$path pin]
+    foreach pin [[$path path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port] || [endpoint_hold $endpoint] >= 3.0} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      while {[endpoint_hold $endpoint] < 3.0} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> cell flavor]} {
+          break
+        }
+        $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_[dict get $slower $flavor]]
+        if {[worst_slack -corner ss -max] < min($setup_before, 10e-12)} {
+          $inst swapMaster [$db findMaster $master]
+          break
+        }
+        if {![dict exists $swapped [$inst getName]]} {
+          dict set swapped [$inst getName] $master
+        }
+        incr round_swaps
+      }
+    }
+    puts [format "final_swap: hold at %s %.1f ps" [get_full_name $endpoint] [endpoint_hold $endpoint]]
+  }
+  incr hold_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "final_swap: $hold_swaps swaps to slower flavors for hold"
+
+# Hold must stay met at both corners.
 foreach corner {ss ff} {
   if {[worst_slack -corner $corner -min] < 0} {
     error "final_swap: hold at $corner below 0 ps after the swaps"
@@ -138,7 +198,7 @@ puts $report [format "%-60s %s" cell "from"]
 dict for {name master} $swapped {
   puts $report [format "%-60s %s" $name $master]
 }
-puts $report "\n[dict size $swapped] cells swapped: clock chain buffers to slower flavors, data cells to SLVT"
+puts $report "\n[dict size $swapped] cells swapped: clock chain buffers to slower flavors, data cells to SLVT for setup or to slower flavors for hold"
 close $report
 
 write_db  $build/6_final.odb
