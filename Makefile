@@ -54,7 +54,7 @@ REPAIR_INPUTS    = $(BUILD_DIR)/4_2_balance.odb $(FLOW_TCL) flow/repair.tcl scri
 GRT_INPUTS       = $(BUILD_DIR)/4_cts.odb $(FLOW_TCL) flow/route.tcl $(FUNC_SDC)
 DRT_INPUTS       = $(BUILD_DIR)/5_1_grt.odb $(FLOW_TCL) flow/route.tcl
 HOLD_ECO_INPUTS  = $(BUILD_DIR)/5_2_route.odb $(FLOW_TCL) flow/hold_eco.tcl flow/hold_eco_release.txt $(FUNC_SDC)
-FINAL_INPUTS     = $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl flow/final_swap.tcl $(FUNC_SDC)
+FINAL_INPUTS     = $(ROUTED_DB) $(FLOW_TCL) flow/final.tcl flow/final_swap.tcl $(FUNC_SDC) $(BUILD_DIR)/final_settings.txt
 
 $(BUILD_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -80,7 +80,16 @@ $(BUILD_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS))
 $(BUILD_DIR)/hold_eco.sha: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(HOLD_ECO_INPUTS))
-$(BUILD_DIR)/final.sha: $(ROUTED_DB) FORCE
+# How early a macro clock may arrive before the latest register, by the final
+# stage's own measure, before its chain is slowed (flow/final_swap.tcl).
+FINAL_MACRO_EARLY_PS ?= 72
+
+$(BUILD_DIR)/final_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "FINAL_MACRO_EARLY_PS $(FINAL_MACRO_EARLY_PS)" > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+$(BUILD_DIR)/final.sha: $(ROUTED_DB) $(BUILD_DIR)/final_settings.txt FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
@@ -174,7 +183,7 @@ $(BUILD_DIR)/5_2_1_hold.odb: $(BUILD_DIR)/hold_eco.sha
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/final.sha
 	$(call run_logged,$(BUILD_DIR)/final.log,env FINAL_STEP=fill FINAL_ROUTED=$(ROUTED_DB) $(OPENROAD) flow/final.tcl)
-	$(call run_logged,$(BUILD_DIR)/final_swap.log,env FINAL_STEP=swap $(OPENROAD) flow/final.tcl)
+	$(call run_logged,$(BUILD_DIR)/final_swap.log,env FINAL_STEP=swap FINAL_MACRO_EARLY_PS=$(FINAL_MACRO_EARLY_PS) $(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/reports/final_unswapped.txt $(BUILD_DIR)/reports/final_swap.txt $(BUILD_DIR)/reports/final.txt
 
 # The technology file finds its LEFs relative to the DEF, so it is written

@@ -25,9 +25,10 @@ set swapped {}
 # Early macro clocks
 # ------------------------------------------------------------------------------
 
-# A macro whose clock arrives more than 72 ps before the latest register (the
-# 80 ps skew limit less the late derate and a margin) has the buffers of its clock chain
-# stepped to slower flavors, SLVT to LVT to RVT, until it is within reach.
+# A macro whose clock arrives more than FINAL_MACRO_EARLY_PS (72 ps unless
+# set: the 80 ps skew limit less the late derate and a margin) before the
+# latest register has the buffers of its clock chain stepped to slower
+# flavors, SLVT to LVT to RVT, until it is within reach.
 proc clock_arrival_ps {name} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
   return [expr {[lindex [dict values [dict get $times core_clk]] 0] * 1e12}]
@@ -50,7 +51,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set earliest_allowed [expr {$latest - 72.0}]
+set early_ps [expr {[info exists ::env(FINAL_MACRO_EARLY_PS)] ? $::env(FINAL_MACRO_EARLY_PS) : 72.0}]
+set earliest_allowed [expr {$latest - $early_ps}]
 
 set slower {SL L L R}
 set clock_swaps 0

@@ -45,10 +45,15 @@ r121-src: $(R121_SRC)/applied
 # Build and checks of release 1.2.1
 # ------------------------------------------------------------------------------
 
-# The RTL list is read when the copy exists, in the recipe.
+# The RTL list is read when the copy exists, in the recipe. The final stage
+# slows macro clocks that arrive more than 66 ps before the latest register
+# by its own measure (72 ps in release 1.2): in run 014 one mesh macro 71.6 ps
+# early by that measure was left alone and set the skew at 81.4 ps at SS
+# (make clock-tree), over the 80 ps limit.
 R121_VARS = BUILD_DIR=$(R121_BUILD) RTL_FILES="$$(ls $(R121_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
             SIGNOFF_CONFIG=signoff/bwe_r121.toml FOURSTATE_PY=$(R121_SRC)/scripts/four_state.py \
-            FOURSTATE_DIR=$(R121_DIR)/fourstate SCAN_SIM_DIR=$(R121_DIR)/scan_sim ROUTED_DB=$(R121_BUILD)/5_2_1_hold.odb
+            FOURSTATE_DIR=$(R121_DIR)/fourstate SCAN_SIM_DIR=$(R121_DIR)/scan_sim ROUTED_DB=$(R121_BUILD)/5_2_1_hold.odb \
+            FINAL_MACRO_EARLY_PS=66
 
 R121_OWN_CHECKS := row-gap row-gap-bad
 

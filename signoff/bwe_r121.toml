@@ -61,6 +61,16 @@ reason = "the slave takes word transfers only, so address bits 1 and 0 are not d
 # only in the RTL and passes.
 
 # ------------------------------------------------------------------------------
+# Crossing added by the row counter mend
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.source_rows"]
+to     = ["u_coordgen.band_room"]
+reason = "in the cycle of cfg_start the band-room flag takes SOURCE_ROWS from the register file, which holds while request and synchronized acknowledge are low, as for the next-panel registers"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
