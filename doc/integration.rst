@@ -11,7 +11,13 @@ DMA and the AHB-Lite fabric connect at the west edge and the head formatter
 abuts the east edge. The block has its own power mesh on M8 and M9, whose
 M9 straps are its supply pins.
 
-The measured figures in this document come from run 011
+Release 1.2.1 (run 014) is the release for integration. It is release 1.2
+with the row counter rule of specification section 9, laid out by a new run
+of the same flow, so its ports, registers, outline, pin regions, clocks and
+port budgets are those of release 1.2. Section 11 gives its figures and
+views. Its own views, not release 1.2's, describe its pins and timing.
+
+The measured figures of sections 1 to 9 come from run 011
 (``runs/011_release.rst``): release 1.2, commit 431153a, built from a clean
 checkout, whose own scripts and recorded sign-off ran through ``make
 signoff`` at commit 4b6f206 on the same build. Its views, sign-off and own
@@ -595,3 +601,44 @@ final swaps changed, 23 clock pins at up to 109.3 ps of slew at TT, 4 data
 pins at up to 344.2 ps at SS, 4 ``ahb_hwdata`` ports that reach patch gates
 without a buffer, and its goals for cells and nets. Setup is +13.2 ps at SS
 and hold +5.0 ps at FF. ``signoff/pending`` lists each miss with its cause.
+
+11 Release 1.2.1
+================
+
+11.1 Change
+-----------
+
+An armed panel now switches in only while the end of its band lies at most
+32,767 rows past the rows written (specification sections 7.2 and 9). A
+panel whose band has room starts in the same cycle as in release 1.2, so a
+driver and a band DMA that served release 1.2 need no change. A run of
+panels that read no band row and whose bands together run more than 32,767
+rows ahead of the band DMA now waits for it with STATUS reading ARMED 1 and
+RUNNING 0, where release 1.2 read unwritten rows and stopped taking band
+beats for good. No port, pin, register, clock, reset or timing budget
+changes.
+
+11.2 Figures and views
+----------------------
+
+The views are written by ``make r121-layout`` into ``build/r121/bwe/views``
+(the same set as section 8). The main figures of run 014 are listed below.
+
+=========================  ==================================================  ==========================================
+Item                       Value                                               Source
+=========================  ==================================================  ==========================================
+Standard cells             77,486, of them 2,408 HB delay cells                ``make vt-share``, run 014
+Utilization                51.1%                                               ``make utilization``, run 014
+Routing                    0 overflow, 0 markers, and 0 after the hold ECO     ``drt.log``, ``hold_eco.txt``, run 014
+Setup at SS, extracted     +15.6 ps                                            sign-off, run 014
+Hold at SS, TT and FF      +15.7, +10.3 and +0.1 ps                            sign-off, run 014
+``core_clk`` at SS         insertion 333.8 ps, skew 74.9 ps                    ``make clock-tree``, run 014
+Power, sustained workload  163.7 mW at TT (estimate)                           sign-off, run 014
+Static IR drop             VDD 2.76% (19.3 mV), VSS 2.33% (16.3 mV)            sign-off, run 014
+=========================  ==================================================  ==========================================
+
+Hold at FF inside the block has 0.1 ps of margin at the write address
+pins of the row buffer macros of bank 4. Flat timing at a top can read hold
+a few ps worse than the block alone, so the top should time these pins
+flat before its own hold repair.
+
