@@ -231,7 +231,7 @@ outstanding request.
 reset until the first START has been accepted.
 
 A taken request is served by the running panel. When no panel runs, it
-waits until an armed panel starts. From release 1.2.1 an armed panel starts
+waits until an armed panel starts. In release 1.2.1 an armed panel starts
 only while its band has room, which is while the end of the band lies at
 most 32,767 rows past the last source row written (specification, sections
 7.2 and 9). Requests carry no panel number, so the first request after the
@@ -307,13 +307,27 @@ it has ended. The request crosses two synchronizer stages into the core,
 and the acknowledge crosses two back. At the nominal
 clock periods a START therefore holds the bus for four or five wait states
 and a commit for three or four, depending on the phase of the two clocks,
-and one more when a synchronizer resolves late. A payload write right
-behind a START or commit of its kind takes 2 wait states (rarely 3), one
-whose address phase is a cycle later 0 or 1, and later ones none, because
-the fall of the request has to cross into the core and the fall of the
-acknowledge has to cross back. A START right behind a START, or a commit
-right behind a commit, takes 5 or 6 wait states, because it waits in
-addition until the first handshake is over.
+and one more when a synchronizer resolves late. A transfer behind a START
+or commit of its kind is held until the fall of the request has crossed
+into the core and the fall of the acknowledge has crossed back, which takes
+up to three cycles after the transfer, and a START or commit waits in
+addition for its own handshake. With idle cycles (``ahb_htrans`` IDLE)
+between the two transfers, the second one takes these wait states at the
+nominal clock periods, depending on the phase of the two clocks; a payload
+write behind one or two idle cycles takes the larger figure at about one
+phase in twenty.
+
+==============================================================  ============  ============  =============  =========
+Transfer, behind a START or commit of its kind that ended OKAY  right behind  1 idle cycle  2 idle cycles  3 or more
+==============================================================  ============  ============  =============  =========
+Payload write of its kind                                       2 or 3        1 or 2        0 or 1         0
+START behind a START                                            5 or 6        4 or 5        4 or 5         4 or 5
+Commit behind a commit                                          5 or 6        4 or 5        3 or 4         3 or 4
+==============================================================  ============  ============  =============  =========
+
+Behind a START or commit that ended with ERROR, a transfer takes the figure
+of one idle cycle more.
+
 A START and a commit do not wait for each other, because their requests,
 acknowledges and payloads are separate.
 
@@ -388,7 +402,7 @@ Bit  Field   Access  Description
 ----------
 
 Bits 0 to 3 show the core state through synchronizers, so they lag the
-core by two to three ``fabric_clk`` cycles. From release 1.2.1 a panel
+core by two to three ``fabric_clk`` cycles. In release 1.2.1 a panel
 that waits for band room (section 3) reads ARMED 1 and RUNNING 0.
 CORE_IN_RESET stays 1 for six ``core_clk`` cycles after the internal core
 reset ends, which is ten ``core_clk`` edges after ``core_rst_n`` rises.
@@ -488,7 +502,7 @@ settle as for the geometry. A START cut by a fabric reset that the core has
 taken (``STATUS.ARMED`` reads 1) therefore arms the value written before
 it.
 
-Release 1.2 answers a write of 0x00C with OKAY and reads it as 0, so a
+Releases 1.2 and 1.2.1 answer a write of 0x00C with OKAY and read it as 0, so a
 driver that needs inverted panels reads ``PANEL_MODE`` back after writing
 it. ``ID`` is unchanged.
 

@@ -508,7 +508,7 @@ next panel. A part of scanline n is checked against ``row_release`` as
 scanline n-1 left it, and the update is visible to the very next part.
 
 A signed 16-bit difference orders two counters only while they lie less
-than 32,768 apart. From release 1.2.1 the band-room rule of section 9 keeps
+than 32,768 apart. In release 1.2.1 the band-room rule of section 9 keeps
 base + ``SOURCE_ROWS`` - ``rows_written`` at most 32,767, and
 ``row_release`` never passes base + ``SOURCE_ROWS``, so every compare of
 sections 7.2 to 7.4 sees the true order. A waiting panel starts at the
@@ -618,7 +618,7 @@ the geometry switch together at the panel boundary. No scanline of the new
 panel starts before that, and a taken line request waits while no panel is
 running.
 
-From release 1.2.1 the band of the armed panel has room while its end lies
+In release 1.2.1 the band of the armed panel has room while its end lies
 at most 32,767 rows past ``rows_written``, that is while base +
 ``SOURCE_ROWS`` - ``rows_written`` <= 32,767 with the base and
 ``SOURCE_ROWS`` of that panel (section 7.2). The condition is a flop
