@@ -135,9 +135,9 @@ for {set round 0} {$round < 4} {incr round} {
 # The cells of the worst hold path to an endpoint under 3 ps, from the
 # launching register on, step to slower flavors (SLVT to LVT to RVT) until
 # the endpoint reaches 3 ps at both corners. A step that lowers the worst
-# setup slack at SS below its value before is taken back. In release 1.2.1's
-# build the hold ECO's reroute shortened the shared address net of a row
-# buffer macro, and the other branch came out at -2.4 ps at FF.
+# setup slack at SS below its value before, or below 10 ps where that is
+# less, is taken back. The hold ECO's reroute can shorten a net that it
+# shares with an endpoint that it did not touch.
 proc endpoint_hold {pin} {
   set slack 1.0
   foreach corner {ss ff} {
@@ -153,7 +153,7 @@ set setup_before [worst_slack -corner ss -max]
 for {set round 0} {$round < 4} {incr round} {
   set paths {}
   foreach corner {ss ff} {
-    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max 3e-12 -group_path_count 100 -endpoint_path_count 1]
+    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max 3.0 -group_path_count 100 -endpoint_path_count 1]
   }
   set round_swaps 0
   foreach path $paths {
@@ -169,7 +169,7 @@ for {set round 0} {$round < 4} {incr round} {
           break
         }
         $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_[dict get $slower $flavor]]
-        if {[worst_slack -corner ss -max] < min($setup_before, 10e-12)} {
+        if {[worst_slack -corner ss -max] < min($setup_before, 10.0)} {
           $inst swapMaster [$db findMaster $master]
           break
         }

@@ -127,7 +127,7 @@ if {$step eq "find"} {
 
   set endpoints {}
   foreach corner {ss ff} {
-    set paths [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$below * 1e-12}] \
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $below \
                  -group_path_count 10000 -endpoint_path_count 1]
     foreach path $paths {
       dict set endpoints [get_full_name [$path pin]] 1
