@@ -27,17 +27,17 @@ bwe-r121,bench_chunk_latency_split_k2_cycles,13
 bwe-r121,bench_chunk_latency_split_k3_cycles,18
 bwe-r121,bench_scanline_chunks,6536
 bwe-r121,bench_scanline_cycles,6535
-bwe-r121,cell_area_um2,11328.7
+bwe-r121,cell_area_um2,11329
 bwe-r121,core_area_um2,38478.1
 bwe-r121,cycles_per_chunk,0.999847
 bwe-r121,die_area_um2,40327.6
 bwe-r121,excepted_endpoints,2394
 bwe-r121,exceptions,14
-bwe-r121,hold_slack_ns,0.000144
+bwe-r121,hold_slack_ns,0.002619
 bwe-r121,max_delays_ns,13.443
 bwe-r121,period_ns,0.943
-bwe-r121,power_mw,163.701
-bwe-r121,setup_slack_ns,0.015602
+bwe-r121,power_mw,163.704
+bwe-r121,setup_slack_ns,0.015596
 bwe-r121,synth_cells,76390
 bwe-r121,timed_endpoints,52568
-bwe-r121,wire_length_um,666363
+bwe-r121,wire_length_um,666366
