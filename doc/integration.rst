@@ -11,7 +11,7 @@ DMA and the AHB-Lite fabric connect at the west edge and the head formatter
 abuts the east edge. The block has its own power mesh on M8 and M9, whose
 M9 straps are its supply pins.
 
-Release 1.2.1 (run 014) is the release for integration. It is release 1.2
+Release 1.2.1 (runs 014 and 015) is the release for integration. It is release 1.2
 with the row counter rule of specification section 9, laid out by a new run
 of the same flow, so its ports, registers, outline, pin regions, clocks and
 port budgets are those of release 1.2. Section 11 gives its figures and
@@ -622,23 +622,25 @@ changes.
 ----------------------
 
 The views are written by ``make r121-layout`` into ``build/r121/bwe/views``
-(the same set as section 8). The main figures of run 014 are listed below.
+(the same set as section 8). Run 014 built it to detailed routing and run
+015 from its routed database on; the main figures are listed below.
 
-=========================  ==================================================  ==========================================
-Item                       Value                                               Source
-=========================  ==================================================  ==========================================
-Standard cells             77,486, of them 2,408 HB delay cells                ``make vt-share``, run 014
-Utilization                51.1%                                               ``make utilization``, run 014
-Routing                    0 overflow, 0 markers, and 0 after the hold ECO     ``drt.log``, ``hold_eco.txt``, run 014
-Setup at SS, extracted     +15.6 ps                                            sign-off, run 014
-Hold at SS, TT and FF      +15.7, +10.3 and +0.1 ps                            sign-off, run 014
-``core_clk`` at SS         insertion 333.8 ps, skew 74.9 ps                    ``make clock-tree``, run 014
-Power, sustained workload  163.7 mW at TT (estimate)                           sign-off, run 014
-Static IR drop             VDD 2.76% (19.3 mV), VSS 2.33% (16.3 mV)            sign-off, run 014
-=========================  ==================================================  ==========================================
+=========================  ========================================================  ===============================================
+Item                       Value                                                     Source
+=========================  ========================================================  ===============================================
+Standard cells             77,491, of them 2,413 HB delay cells                      ``make vt-share``, run 015
+Utilization                51.1%                                                     ``make utilization``, run 015
+Routing                    0 overflow and 0 markers (run 014), 0 after the hold ECO  ``drt.log``, run 014; ``hold_eco.txt``, run 015
+Setup at SS, extracted     +15.6 ps                                                  sign-off, run 015
+Hold at SS, TT and FF      +15.7, +12.3 and +2.6 ps                                  sign-off, run 015
+``core_clk`` at SS         insertion 337.1 ps, skew 75.5 ps                          ``make clock-tree``, run 015
+Power, sustained workload  163.7 mW at TT (estimate)                                 sign-off, run 015
+Static IR drop             VDD 2.76% (19.3 mV), VSS 2.33% (16.3 mV)                  sign-off, run 015
+=========================  ========================================================  ===============================================
 
-Hold at FF inside the block has 0.1 ps of margin at the write address
-pins of the row buffer macros of bank 4. Flat timing at a top can read hold
-a few ps worse than the block alone, so the top should time these pins
-flat before its own hold repair.
+Hold at FF inside the block has 2.6 ps of margin at the mesh staging
+registers behind ``ahb_hwdata`` and 4.8 ps at the write address pins of the
+row buffer macros of bank 4. Flat timing at a top can read hold a few ps
+worse than the block alone, so the top should time these pins flat before
+its own hold repair.
 

@@ -10,10 +10,10 @@ loads the mesh and panel geometry over AHB-Lite. The block is hardened flat
 in ASAP7 at 943 ps (1.06 GHz) as the level `bwe`, with 20 SRAM macros and
 `LANES` = 24 smoothing lanes.
 
-![Final layout, release 1.2.1 (run 014)](doc/bwe_routed.png)
+![Final layout, release 1.2.1 (run 015)](doc/bwe_routed.png)
 
-The picture shows the final database of release 1.2.1 (run 014, commit
-9b9ecb3) with one color for each unit (`make r121-picture
+The picture shows the final database of release 1.2.1 (run 015, commit
+79f3fd1) with one color for each unit (`make r121-picture
 PICTURE_DB=build/r121/bwe/6_final.odb`). Cells that synthesis renamed take
 their unit from the synthesis unit map, clones of a clock gate take the
 gate's unit, and repair buffers the unit of the cell that drives them. SRAM
@@ -53,27 +53,39 @@ release 1.2's bench, unchanged, runs all twelve of its runs on the mended
 RTL as the extra bench of `signoff/bwe_r121.toml`.
 
 The layout is a new run of release 1.2's flow on the patched copy into
-`build/r121/bwe` (run 014, [runs/014_release.rst](runs/014_release.rst)),
-with two additions that the first build of it needed. A hold ECO on the
-routed database (`flow/hold_eco.tcl`, `make hold-eco`) extracts it, puts a
-delay cell ahead of each endpoint under 0 ps of hold and reroutes only the
-changed nets: after detailed routing a row buffer macro's write addresses
-missed hold by up to 12.8 ps at FF, because that macro's clock chain came
-out slower than estimated, and 5 delay cells mended them. The final stage
-steps the cells of a hold path under 0 ps to slower flavors, which lifted
-the other branch of one rerouted address net from -2.4 to +9.8 ps, and it
-slows macro clocks that arrive more than 66 ps (72 ps in release 1.2)
-before the latest register by its own measure, which brought the skew from
-81.4 to 74.9 ps.
+`build/r121/bwe` (run 014, [runs/014_release.rst](runs/014_release.rst),
+to detailed routing; run 015, [runs/015_release.rst](runs/015_release.rst),
+from there), with two additions that the first build of it needed. A hold
+ECO on the routed database (`flow/hold_eco.tcl`, `make hold-eco`) extracts
+it, puts a delay cell ahead of each endpoint under 3 ps of hold at SS or
+FF and reroutes only the changed nets: after detailed routing a row buffer
+macro's write addresses missed hold by up to 12.8 ps at FF, because that
+macro's clock chain came out slower than estimated, and 10 delay cells
+lifted the 10 endpoints under 3 ps to 8.4 ps or more by the ECO's own
+estimate. The final stage steps
+the cells of a hold path under 3 ps to slower flavors while setup at SS
+stays at 10 ps or more, which lifts the other branch of one rerouted
+address net from -2.4 to +9.8 ps, and it slows macro clocks that arrive
+more than 66 ps (72 ps in release 1.2) before the latest register by its
+own measure, which keeps the skew at 75.5 ps (81.4 ps with 72 ps in run
+014).
 
-**Release 1.2.1 is signed off.** Its build (run 014) was made in a clean
-checkout with an empty build folder and finished by `make signoff
-SIGNOFF_FLAGS=--record` at commit 1cb6724, which reran only the stages
-whose inputs had changed since the first build stopped (the runs record
-lists each step). Every own script passed, and the sign-off ended in
+**Release 1.2.1 is signed off.** Its build was made in a clean checkout
+with an empty build folder (run 014, to detailed routing, commit 1cb6724)
+and finished by run 015: `make signoff` at commit 79f3fd1, on a copy of
+run 014's build folder, reran the hold ECO, the final stage, GDS, views,
+own scripts and sign-off, the stages whose input content had changed (the
+hold thresholds of `flow/hold_eco.tcl` and `flow/final_swap.tcl`, which
+had been read as 0 ps), and `make signoff SIGNOFF_FLAGS=--record` at the
+same commit reran the own scripts and the sign-off. Every own script
+passed, and the recorded sign-off ended in
 `SIGNOFF PASS bwe-r121: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-Its record, `runs/signoff.csv`, is commit 4411131. The release check, `signoff run signoff/bwe_r121.toml --release`, ran on the same build at commit 4411131 and ended in
+Its record, `runs/signoff.csv`, is commit 658002f. The release check,
+`signoff run signoff/bwe_r121.toml --release`, ran on the same build at
+commit 54393bf and ended in
 `SIGNOFF PASS bwe-r121: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (record included).
+Short excerpts of run 015's hold ECO, hold, clock tree and timing reports
+are in [runs/015_reports/](runs/015_reports/).
 
 ## Release 1.3
 
@@ -238,27 +250,28 @@ agree, so that the part stage holds no register that always equals another
 ## Targets and results
 
 Each target is set against its measured figure for release 1.2.1, from run
-014 (commit 1cb6724: the build, its own scripts and its recorded sign-off
-through `make signoff SIGNOFF_FLAGS=--record`, and the release check), with
-release 1.2's figure from run 011 (commit 431153a) beside it.
+015 (commit 79f3fd1: the final build from run 014's routed database, its
+own scripts and its recorded sign-off through `make signoff
+SIGNOFF_FLAGS=--record`, and the release check), with release 1.2's figure
+from run 011 (commit 431153a) beside it.
 
-| Target | Limit | Release 1.2.1, run 014 | Release 1.2, run 011 | Source |
+| Target | Limit | Release 1.2.1, run 015 | Release 1.2, run 011 | Source |
 |---|---|---|---|---|
-| Setup at SS, extracted | >= 0 ps | +15.6 ps (TT +156.0, FF +217.3) | +11.1 ps (TT +152.4, FF +209.0) | sign-off |
-| Hold at SS, TT and FF | >= 0 ps | +15.7, +10.3 and +0.1 ps | +25.1, +14.6 and +4.7 ps | sign-off |
-| Clock insertion delay at SS, all core_clk sinks | <= 350 ps | 333.8 ps | 342.6 ps | make clock-tree |
-| Clock skew at SS, all core_clk sinks | <= 80 ps | 74.9 ps | 77.0 ps | make clock-tree |
+| Setup at SS, extracted | >= 0 ps | +15.6 ps (TT +155.3, FF +215.3) | +11.1 ps (TT +152.4, FF +209.0) | sign-off |
+| Hold at SS, TT and FF | >= 0 ps | +15.7, +12.3 and +2.6 ps | +25.1, +14.6 and +4.7 ps | sign-off |
+| Clock insertion delay at SS, all core_clk sinks | <= 350 ps | 337.1 ps | 342.6 ps | make clock-tree |
+| Clock skew at SS, all core_clk sinks | <= 80 ps | 75.5 ps | 77.0 ps | make clock-tree |
 | Clock pin slew at TT | <= 60 ps | 53.6 ps | 50.2 ps | sign-off |
 | Slew at every pin | <= 320 ps | 285.7 ps at SS (`_128326_/A3`), no pin over | 291 ps at SS, no pin over | sign-off |
 | Slew at the scan enable pins, SS | <= 320 ps | 159.0 ps | 154.7 ps | make scan-enable |
 | Static IR drop | <= 3% per rail | VDD 2.76% (19.3 mV), VSS 2.33% (16.3 mV), at 163.7 mW | VDD 2.76%, VSS 2.33%, at 164.0 mW | sign-off; macro power an estimate |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | sign-off |
-| Routing | no overflow, no marker | 0 overflow, 0 markers after 7 iterations, and after the hold ECO's reroute | 0 overflow, 0 markers after 9 iterations | flow, sign-off routing |
+| Routing | no overflow, no marker | 0 overflow, 0 markers after 7 iterations (run 014), and after the hold ECO's reroute (run 015) | 0 overflow, 0 markers after 9 iterations | flow, sign-off routing |
 | RTL match | every register matched | 6 of 6 items, no `[[retimed]]` entry | the same | sign-off |
 | Cycles per chunk, sustained workload | <= 1.01 | 6,535 / 6,536 = 0.9998 | the same | sign-off bench |
 | Chunk latency, coordinate register to port | <= 10 cycles | 9 cycles; **13, 18, 23 and 39** with a first chunk split at level 2, 3, 4 and 5 (missed; levels 4 and 5 from the split rule, doc/spec.rst section 3) | the same | sign-off bench |
 | LANES | 24 to 32, nearest 50,000 cells | 24 | 24 | run 001, 06ceb2e |
-| Standard cells | about 50,000 | 76,390 synthesized, 77,486 placed, 2,408 of them HB delay cells | 76,288 synthesized, 77,380 placed, 2,323 hold cells | sign-off, make vt-share |
+| Standard cells | about 50,000 | 76,390 synthesized, 77,491 placed, 2,413 of them HB delay cells | 76,288 synthesized, 77,380 placed, 2,323 hold cells | sign-off, make vt-share |
 | SRAM macros | 20 | 18 fakeregfile_128x64, 2 fakeram7_64x256 | the same | final database |
 | Outline | die at most 40,328 um2, 2.2:1 at 50% | die 40,327.6 um2, core 292.03 x 131.76 um, 51.1% routed | the same | make utilization |
 | SLVT share | <= 35% of cells | 13.7% | 13.8% | make vt-share |
@@ -300,7 +313,7 @@ bench run split_first at commit d6e564b (doc/spec.rst, section 17).
 
 ## Closed and open
 
-Closed for release 1.2.1, with the run 014 figures above: the row counter
+Closed for release 1.2.1, with the run 015 figures above: the row counter
 mend with its bench run (`row_gap`, and `make row-gap-bad` on release
 1.2's RTL), the specification, the reference model and its cases, the RTL
 of every unit with all 20 macros, the bench (12 runs, and release 1.2's
@@ -312,7 +325,7 @@ skew met), hold repair by class with delay cells, the repair after global
 routing with its slew margin, routing with no overflow and no marker, the
 hold ECO on the routed database, the final-stage flavor swaps, fill, GDS,
 the hand-off views with their read-back, the bus plan (doc/bus_plan.rst,
-from run 014), the four-state reset run, the integration notes and the
+from run 015), the four-state reset run, the integration notes and the
 recorded sign-off in both modes, which passed: lock, size, structure,
 placement, bench, design, crossings, coverage, grid, equiv, rtl, lvs,
 power, macros, parasitics, electrical, slack, corners, gatesim, ir,
@@ -323,16 +336,13 @@ release 1.3 ECO's.
 
 Open, with their figures:
 
-- Hold at FF has little margin: +0.1 ps at sign-off (+0.4 ps in the
-  flow's own final figures, `reports/final.txt`). The write address
-  paths of the row buffer macros of bank 4 are the worst; their macros'
-  write clock arrives through a BUFx16f with a long wire ahead of it.
-- `flow/hold_eco.tcl` and the hold part of `flow/final_swap.tcl` give
-  their 3 ps thresholds to `find_timing_paths -slack_max` in seconds
-  (3e-12), while the tool reads the SDC's unit, ps, so both act only on
-  endpoints under 0 ps, not under 3 ps as their comments say. Run 014 was
-  built so. The correction changes the layout and is left for the next
-  build.
+- Hold at FF has a small margin: +2.6 ps at sign-off, at
+  `u_regfile.mesh_staging[191]` from `ahb_hwdata[31]`; the worst core_clk
+  endpoint is a write address of a row buffer macro of bank 4 at +4.8 ps
+  (`runs/015_reports/hold_ff.txt`). The final stage's own worst hold at
+  FF is +3.9 ps (`reports/final.txt`), so its 3 ps threshold does not
+  reach every endpoint that the sign-off reads under 3 ps. Flat timing at a top can read hold a few ps worse than
+  the block alone (doc/integration.rst, section 11.2).
 - A first chunk that the split rule divides at level 2, 3, 4 or 5 takes
   13, 18, 23 or 39 cycles to the port, over the 10-cycle bound
   (doc/spec.rst, section 3). Levels 2 and 3 are measured by the bench run
@@ -390,9 +400,9 @@ log in `build/r121/own`, beside `signoff run signoff/bwe_r121.toml`, and
 fails if any of them fails. The own scripts are scan shift, scan enable,
 four-state, utilization, SLVT share, clock tree, bus plan, hold classes,
 views read-back and `row_gap`, with their bad-input twins. In run 014 the
-layout took 1 h 20 min to the end of detailed routing, the hold ECO 28 min,
-the final stage 4 min and the views 7 min, and the own scripts and the
-sign-off 21 min side by side.
+layout took 1 h 20 min to the end of detailed routing; in run 015 the hold
+ECO took 34 min, the final stage 5 min and the views 7 min, and the own
+scripts and the sign-off 23 min side by side.
 `make signoff-1.2` does the same for release 1.2 and its ECO (release
 1.3), as `make signoff` did in runs 011 and 013.
 
