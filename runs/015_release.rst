@@ -110,6 +110,26 @@ Release check (``signoff run signoff/bwe_r121.toml --release``, commit
 Worst slack of each mode and corner from its timing reports:
 ``runs/015_reports/timing.txt``.
 
+Clean-checkout rebuild
+----------------------
+
+``make signoff`` then ran in a clean clone of commit 807ba43 with an empty
+build folder, from synthesis on, in 2 h 15 min (synthesis 05:03, detailed
+routing 05:31 to 06:17, hold ECO to 06:49, final database 06:52, sign-off
+and own scripts to 07:18). Every stage report up to the final stage
+(synthesis, floorplan, scan, tree, global route, routing markers, hold ECO
+endpoints and cells, final swaps and figures) is equal to run 014's and
+run 015's; the final DEF is byte for byte run 015's (the GDS differs only in
+its header's date). The sign-off ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS bwe-r121: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its record compared, and of its 110 figures only
+``rtl_simulation_s`` (2.9 s against 4.9 s) differs from the recorded
+run's. Every own script passed.
+
 Before and after
 ----------------
 

@@ -35,3 +35,4 @@ run,commit,lanes,abc_target_ps,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_ff_ps,
 014a,c0444ed,24,550,release 1.2.1 (row counter mend) new run: synthesis to detailed route; final stage stopped on hold at FF (-12.8 ps at a row buffer macro write address),+13.4,0,-12.8,0,0,,,,014_release.rst
 014,1cb6724,24,550,release 1.2.1: hold ECO on the routed database (5 delay cells) and final swaps; make signoff --record SIGNOFF PASS bwe-r121 and --release SIGNOFF PASS,+15.6,0,+0.1,0,0,77486,11329,51.1,014_release.rst
 015,79f3fd1,24,550,release 1.2.1 from run 014's routed database with the hold thresholds in ps: hold ECO (10 delay cells) and final swaps; make signoff --record SIGNOFF PASS bwe-r121 and --release SIGNOFF PASS,+15.6,0,+2.6,0,0,77491,11329,51.1,015_release.rst
+015b,807ba43,24,550,clean-checkout make signoff from an empty build folder: final DEF equal to run 015's and every sign-off figure but a simulation time equal; SIGNOFF PASS bwe-r121 (record compared) and every own script passed,+15.6,0,+2.6,0,0,77491,11329,51.1,015_release.rst

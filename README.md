@@ -84,8 +84,12 @@ Its record, `runs/signoff.csv`, is commit 658002f. The release check,
 `signoff run signoff/bwe_r121.toml --release`, ran on the same build at
 commit 54393bf and ended in
 `SIGNOFF PASS bwe-r121: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (record included).
-Short excerpts of run 015's hold ECO, hold, clock tree and timing reports
-are in [runs/015_reports/](runs/015_reports/).
+`make signoff` in a clean clone of commit 807ba43 with an empty build
+folder then rebuilt it from synthesis in 2 h 15 min: the final DEF is byte
+for byte the same, every sign-off figure but a simulation time is equal,
+and it ended in SIGNOFF PASS with every own script passed. Short excerpts
+of run 015's hold ECO, hold, clock tree and timing reports are in
+[runs/015_reports/](runs/015_reports/).
 
 ## Release 1.3
 
