@@ -347,6 +347,10 @@ Open, with their figures:
   FF is +3.9 ps (`reports/final.txt`), so its 3 ps threshold does not
   reach every endpoint that the sign-off reads under 3 ps. Flat timing at a top can read hold a few ps worse than
   the block alone (doc/integration.rst, section 11.2).
+- Release 1.2 (`make signoff-1.2`) runs the same final-stage script,
+  whose hold section now acts under 3 ps; release 1.2 has not been
+  rebuilt since run 011 (sign-off hold at FF +4.7 ps), so no run shows
+  whether its final database would come out the same.
 - A first chunk that the split rule divides at level 2, 3, 4 or 5 takes
   13, 18, 23 or 39 cycles to the port, over the 10-cycle bound
   (doc/spec.rst, section 3). Levels 2 and 3 are measured by the bench run
